@@ -1,0 +1,157 @@
+Taffeta-FEP design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the statement of work and the plan. Each finding below came
+with a failing case, and the plan was changed as stated. A second set of cases
+was worked through the plan later, and it is listed after the first. The last
+column names the testbench run (by its plusargs) or the layout run that
+covers the finding. Runs are described in the Taffeta-FEP verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The window step left out the attractive term and computed
+       ``4εB·s²``. At ``r = σ`` at full coupling it gave ``4ε`` where the
+       energy is 0, and every pair beyond ``σ`` had the wrong sign.
+     - high
+     - ``s² - s`` is formed before the two scalings. The bench tolerance has
+       a term relative to ``4εB(s² + s)`` for the zero crossing.
+     - ``+test=single``
+   * - R2
+     - ``interval_end`` words took a credit and returned none, so eight
+       interval ends after reset left the sender with no credits.
+     - high
+     - Every word that leaves the queue returns one credit.
+     - ``+test=credits``
+   * - R3
+     - Eight credits against a five-cycle loop left three credits waiting,
+       so every credit returned six cycles after arrival.
+     - high
+     - Six credits and a six-entry queue. A credit returns four cycles after
+       arrival at full rate.
+     - ``+test=workload`` (credit latency assertion on every word)
+   * - R4
+     - The sweep could start with a pair still in flight. Its Coulomb write
+       met the sweep on the single-port bank and its energies landed after
+       the clear, in the next interval.
+     - high
+     - ``tile_idle`` covers the input register through the last bank write,
+       and it is read only after the dispatch register has emptied and one
+       more cycle.
+     - ``+test=boundary``
+   * - R5
+     - The register port crossed a request while its own side was in reset,
+       and a core reset during a read could return reset data with a good
+       acknowledge or repeat the access.
+     - high
+     - The request is registered under ``reg_rst_n`` before it crosses, the
+       core reset state is synchronized into ``reg_clk``, and a request that
+       meets a core reset ends with ``reg_err``. Minimum reset lengths are
+       specified.
+     - ``+test=resets``
+   * - R6
+     - A stop held only dispatch, so a table write could meet a running
+       sweep on the single-port window table.
+     - high
+     - Table and ``N`` writes are taken only while stopped and quiet, else
+       ``reg_err``.
+     - ``+test=tables``
+   * - R7
+     - Stale SRAM contents after reset and changes of ``N`` leaked into
+       later intervals.
+     - high
+     - All frames and tile banks are zeroed after reset, the sweep clears
+       all 64 entries, pairs at or above ``N`` are dropped and counted, and
+       each frame keeps its ``N``.
+     - ``+test=traffic``, gate-level runs from random starts
+   * - R8
+     - A consumer holding ``dec_ready`` low until ``axis_tlast`` deadlocked
+       against a drain that paused for the whole sweep.
+     - medium
+     - A stalled sweep holds no bank, and the drain uses every free bank
+       cycle.
+     - ``+test=traffic``
+   * - R9
+     - The interval end holds credits for about 200 cycles against the
+       five-cycle rule.
+     - medium
+     - Kept, because the tile banks cannot be double-buffered. The bound
+       (320 cycles) is specified and measured.
+     - ``+test=workload`` (``FIGURE interval_end_cycles``)
+   * - R10
+     - Four tile macros could not stack in one column of a 102 µm tile.
+     - high
+     - Tables in the far column, register files on the north and south
+       edges beside it.
+     - tile placement run and the floorplan check in CI
+   * - R11
+     - The tile side assumed 0.105 µm² a cell, which the flop count rules
+       out.
+     - medium
+     - Side derived from flops and other cells separately, plus hold-buffer
+       room, and set from the first synthesis.
+     - tile synthesis and placement run
+   * - R12
+     - An 8 µm channel mouth could not take 101 east pins on M4.
+     - medium
+     - Channel of 10 µm, pins on M4 and M6 at both mouths.
+     - top placement run and the floorplan check
+   * - R13
+     - A protocol model check was planned for a block whose main job is not
+       a protocol.
+     - medium
+     - Removed.
+     - none
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The top's IR-drop check could leave out the four tiles' current and
+       pass while the drop from the bumps to the tile pins exceeds its
+       share.
+     - high
+     - The specification states that the top's grid is loaded with each
+       tile's own total power at its M6 supply pins, which is what the
+       sign-off command assumes for a hardened block unless told otherwise.
+       The top grid is sized for it.
+     - top sign-off run (not built yet)
+   * - S2
+     - A write registered just after ``rst_n`` ended crossed into the core
+       and took effect, while the register side, still seeing the core in
+       reset, ended it with ``reg_err``. A request held high through the
+       ``reg_err`` was later taken as new.
+     - high
+     - A request is forwarded only while the synchronized ``rst_n`` shows the
+       core running and the core acknowledge is low. One that meets a core
+       reset is never forwarded later. The ``rst_n`` minimum covers the
+       withdrawal.
+     - ``+test=resets``
+   * - S3
+     - Six pairs queued after reset while the engine is stopped could block
+       table loading for ever, if queued words counted as in flight.
+     - high
+     - Quiet counts dispatched pairs and started sweeps only. Queued words,
+       ``interval_end`` included, are held while stopped and use the tables
+       and ``N`` in force when the engine runs.
+     - ``+test=tables``
