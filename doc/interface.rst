@@ -500,9 +500,11 @@ Rules the top keeps:
 - ``red_valid`` may be 1 in any cycle, but only while ``tile_idle`` has been
   1 for a cycle and no ``disp_valid`` has been sent since. ``red_done``
   follows each request after exactly ``TILE_RED_LATENCY`` cycles (a
-  constant in ``fep_pkg``), in request order.
+  constant in ``fep_pkg``), in request order. ``red_lower``, ``red_upper``
+  and the scale fields are valid only in the cycle of ``red_done``.
 - ``cfg_valid`` is a one-cycle pulse, sent only while the engine is quiet
-  and never while a previous access has not seen ``cfg_done``. A write
-  changes only the addressed 32-bit word of the row.
+  and never while a previous access has not seen ``cfg_done``. The next
+  access may be sent in the cycle of ``cfg_done``. A write changes only the
+  addressed 32-bit word of the row.
 - No ``disp_valid``, ``red_valid`` or ``cfg_valid`` before ``tile_idle`` is
   first 1 after reset.

@@ -1,0 +1,268 @@
+Taffeta-FEP verification plan
+=============================
+
+The engine is verified at the top level by one self-checking testbench,
+``fep_engine_tb`` (``tb/fep_engine_tb.sv``), against a reference model in
+double precision, the package ``fep_model`` (``tb/fep_model.sv``). Both were
+written from the Taffeta-FEP specification and the Taffeta-FEP interface
+specification, not from the RTL. The bench drives ``fep_engine`` only at its
+ports, so the same runs serve the RTL, the synthesized netlist and the final
+netlist. The tiles are tested where they stand, through the top.
+
+Testbench
+---------
+
+The bench has these parts, all in the top module:
+
+- a pair sender that keeps the credit count of the interface
+  specification. It registers ``pair_credit`` at a rising edge and launches a
+  word after the same edge, which is the fastest sender the specification
+  allows. Words come from a queue that a test fills, or from a random
+  generator over the replicas and type pairs whose table rows were loaded.
+- a register host in ``reg_clk`` that runs the four-phase handshake. It can
+  raise ``reg_req`` in the cycle in which a reset ends, keep it high after
+  the response, and either hold or abandon a request across ``reg_rst_n``.
+- consumers for the Bennett stream and the decision link, each always ready,
+  randomly ready, held, or (for decisions) ready only once the previous
+  frame's ``axis_tlast`` has been taken.
+- monitors that assemble frames and decision words and hand them to the
+  scoreboard.
+
+The model is advanced by credits. A credit after the six initial grants
+belongs to the oldest word without one, and it marks the cycle in which that
+word left the queue. A pair is therefore evaluated with the tables and ``N``
+in force at dispatch, and an ``interval_end`` closes the model's interval
+once its sweep is over. Register writes reach the model when ``reg_ack`` is
+seen. This order holds because tables, ``N`` and ``LFSR`` change only while
+no word can leave the queue.
+
+Reference model
+---------------
+
+For each kept pair the model computes ``u``, ``s_w`` and ``E_w`` of the own,
+lower and upper windows in double precision from the binary32 table words
+and the Q16.16 distance, and adds ``E_l - E_o`` and ``E_h - E_o`` to the
+replica's lower and upper totals, with the update suppressed for replica 0
+(lower) and replica ``N - 1`` (upper) as ``N`` stood at dispatch. A window
+whose energy lies beyond the saturation limit by more than 2⁻⁸ of it, or
+whose ``A_w + u`` is 0, is held as the exact Q32.32 saturation value.
+
+The Coulomb sums ``C(k)``, the scaled terms ``ΔU_C`` (96-bit product, shift
+by 18, low 64 bits), the Metropolis rule with its table ``T[j]`` and the LFSR
+are modelled bit-exactly. At an interval end the model stores the expected
+frame: ``N``, the interval number, the LFSR state before the first attempted
+pair, and per replica the totals with their error bounds.
+
+Before every run the bench checks the model against closed forms: the energy
+is 0 at ``r = σ`` and ``-ε`` at ``r = 2^{1/6} σ`` at full coupling, ``T[j]``
+equals its definition, the acceptance threshold lies within 0.03% above
+``exp(-δ)`` for δ up to 20 kT, and the LFSR and Coulomb scaling give known
+values.
+
+Tolerance
+~~~~~~~~~
+
+A reported total ``ΔU_low(k)`` or ``ΔU_up(k)`` is accepted when, after the
+exact Coulomb term and any saturated windows are taken out, it lies within
+
+.. math::
+
+   \sum_{pairs,\,windows} \left( 2^{6-SIG\_W} \cdot 4ε B_w (s_w^2 + s_w) + 2^{-31} \right)
+
+of the model's sum, as the Taffeta-FEP specification states in section Tile
+arithmetic. ``SIG_W`` is taken from ``fep_pkg``. The difference is formed in
+64-bit two's complement before it is converted, so wrapping totals compare
+correctly. The relative term covers the truncations and the seed error after
+two Newton steps, and the absolute term the conversion to Q32.32, which
+matters near ``r = σ`` where ``s² - s`` passes through zero. Totals of
+replicas that received no pair, ``ΔU_low(0)`` and ``ΔU_up(N-1)`` must be
+exactly 0. ``C(k)``, the status word and every decision are compared
+bit-exactly.
+
+Decisions are not judged against the model's totals. For each attempted pair
+the bench forms ``δ`` from the engine's own reported ``ΔU_up(k)`` and
+``ΔU_low(k+1)``, applies the rule with the model's LFSR sequence, and
+compares the result with the decision word and with bits 7:6 of record
+``k+1``.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - the sender never holds more than six credits, and every credit after
+       the initial six belongs to an outstanding word
+     - credits exactly once per word, ``interval_end`` and dropped pairs
+       included
+   * - the six credits after ``rst_n`` come in consecutive cycles, at least
+       256 cycles after the reset ends
+     - all frames zeroed before the first credit
+   * - a credit returns at most 5 cycles after its word arrived, unless the
+       engine was stopped or an ``interval_end`` was at the queue head while
+       the word waited
+     - five-cycle credit rule (design review R3)
+   * - an interval end lasts at most 320 cycles from ``interval_end`` at the
+       head to its credit, when ``dec_ready`` stayed 1, the engine ran and
+       fewer than three frames were undrained
+     - interval-end bound (R9)
+   * - no word leaves the queue after a stop has been acknowledged, except
+       the ``interval_end`` of a sweep that had already started
+     - stop and quiet
+   * - ``axis_tvalid`` with data and ``axis_tlast``, and ``dec_valid`` with
+       its word, hold until taken
+     - valid and ready rules
+   * - frames arrive in interval order with ``4N`` beats and ``axis_tlast``
+       on the last, every record matches the model, and one decision word
+       arrives per attempted pair in ascending ``k``
+     - replica records and drain, Metropolis rule
+   * - never more than three frames undrained
+     - four frames
+   * - ``reg_ack`` and ``reg_err`` never together, never raised without a
+       request, and held until ``reg_req`` drops. ``reg_rdata`` is 0 except
+       with ``reg_ack`` on a read.
+     - register handshake
+   * - while ``rst_n`` is asserted ``pair_credit``, ``axis_tvalid`` and
+       ``dec_valid`` are 0, and while ``reg_rst_n`` is asserted the register
+       port's outputs are 0, judged from the second reset edge on
+     - resets
+   * - a watchdog ends the run after a fixed number of cycles, and every wait
+       has its own limit
+     -
+
+Runs
+----
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. ``+period_ns`` sets
+the ``clk`` period; ``reg_clk`` runs at 10 ns with a random phase.
+``+verilator+rand+reset+2`` starts the run with every flop and memory at a
+random value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does
+     - review findings
+   * - ``+test=workload``
+     - loads 12 replicas and 8 type pairs, runs, and offers a word whenever
+       the sender holds a credit, with both east links always ready. It
+       counts the pairs accepted over 16,384 cycles inside one interval,
+       then closes it, runs 3,000 more pairs, an empty interval and a short
+       one. The activity of this run is the one for power.
+     - R3, R9
+   * - ``+test=pairs``
+     - single pairs of the 42 cases in ``tests/cases/single_pairs.hex``
+       (``r2 = 0``, one LSB, 0.25σ to 3σ including σ and ``2^{1/6} σ``, and
+       the largest ``r2``, for three type pairs) in replicas 0 to 7, one
+       case per interval, with the own window at full coupling in replicas
+       1 to 3. Then bursts of one to four pairs of replicas 0 and 1 followed
+       by ``interval_end`` after 0 to 6 idle cycles, and runs of up to 24
+       ``interval_end`` words back to back and between pairs.
+     - R1, R2, R4
+   * - ``+test=traffic +seed=1`` and ``+test=traffic +seed=2
+       +verilator+rand+reset+2 +verilator+seed+2``
+     - random gaps, random ``axis_tready`` and ``dec_ready``, an empty
+       interval right after each full one, the consumer that takes decisions
+       only after the previous frame's ``axis_tlast``, ``N`` from 64 to 2
+       and back with the pairs above ``N`` dropped and ``DROPPED`` read
+       exactly, ``N`` changed inside an interval, the stream held until
+       three frames wait, small totals for the exponential, and background
+       reads of ``STATUS``, ``DROPPED`` and ``INTERVAL``.
+     - R7, R8
+   * - ``+test=tables``
+     - six words queued behind the stopped engine before any table is
+       loaded, an ``interval_end`` among them, then table, ``N`` and
+       ``LFSR`` writes, which must succeed. The register map (unmapped
+       addresses, read-only registers, ``LFSR`` of 0), all four table
+       copies, read-merge-write, refusals while running, a stop in
+       mid-traffic with words and an ``interval_end`` queued behind it, a
+       stop during a sweep held by the decision link, an ``interval_end``
+       that waits at the head for ``run``, and table and ``N`` writes issued
+       right after a stop.
+     - R6
+   * - ``+test=resets +start=together``, ``+start=reg_first`` and
+       ``+start=core_first``, each with ``+verilator+rand+reset+2``
+     - both resets at their minimum length from a random start, together
+       or one after the other, then in mid-traffic: ``reg_rst_n`` alone
+       during status reads, ``rst_n`` alone during a read, during a stalled
+       sweep and during a drain, and both together. An access is made in
+       the first ``reg_clk`` cycle after each reset ends, and ``pair_valid``
+       is driven at random during ``rst_n``.
+     - R5, R7
+   * - ``+test=handshake +reset=core``, ``+reset=reg`` and ``+reset=both``
+     - starts a register access and asserts the reset at its minimum length
+       in each ``reg_clk`` cycle of the handshake, from the cycle in which
+       ``reg_req`` rises to the one after the response drops.
+     - R5
+
+Resets against a register access
+--------------------------------
+
+The reset runs judge each access by the outcome table of the interface
+specification, section Register port. The bench sees ``rst_n`` at the pin,
+while the register side sees it three ``reg_clk`` edges later, so a
+``reg_ack`` that arrives within four ``reg_clk`` periods after ``rst_n``
+falls is accepted in place of ``reg_err``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset and access
+     - expected
+   * - ``rst_n`` after ``reg_ack``
+     - the access stands, ``reg_ack`` holds until ``reg_req`` drops
+   * - ``rst_n`` before ``reg_ack``, read of ``NREP`` preset to 37
+     - ``reg_err``, or ``reg_ack`` with 37 inside the window above. Never
+       the reset value with ``reg_ack``.
+   * - ``rst_n`` at any step, write of ``LFSR``
+     - ``LFSR`` reads 1 after the reset, so no access crossed the reset
+   * - write in the first ``reg_clk`` cycle after ``rst_n`` ends, request
+       held 40 cycles after ``reg_err``
+     - ``reg_err`` held, no ``reg_ack``, nothing changed (``NREP`` and a
+       table word read back unchanged)
+   * - ``reg_rst_n``, request held through the reset
+     - ``reg_ack`` after the reset, and the write took effect
+   * - ``reg_rst_n``, request abandoned
+     - the write took effect if ``reg_ack`` came first, never if the reset
+       met the request's first edge, otherwise either
+   * - access in the first cycle after ``reg_rst_n`` ends
+     - normal ``reg_ack`` with correct data
+   * - both resets, request held
+     - ``reg_err``, because the core is still in reset when the register
+       side leaves its own
+
+After every ``rst_n`` the bench checks the six credits, the reset values of
+``CTRL``, ``NREP``, ``LFSR``, ``DROPPED``, ``INTERVAL`` and ``STATUS``, and
+then runs full intervals, whose totals would carry any bank or frame entry
+the reset left behind.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator (``--binary --timing``)
+and runs each entry of the plusargs list. To run one by hand, compile
+``rtl/fep_pkg.sv`` first, then the other RTL, the macro models, a model of
+the clock-gate cell, ``tb/fep_model.sv`` and ``tb/fep_engine_tb.sv``, and
+start the program from the repository root with the run's plusargs and
+``+period_ns=1.176``.
+
+Not covered
+-----------
+
+- Scan shift and the scan chains. A separate simulation covers them.
+- Unknown values on outputs after reset. The bench runs two-state; the
+  four-state check after reset is a separate script.
+- Writes of ``N`` outside 2 to 64 and of ``CTRL`` bits other than ``run``,
+  whose outcome the specification leaves open.
+- ``DROPPED`` saturation, which needs 2³² dropped pairs.
+- The contents of unused ``STATUS`` and ``NREP`` bits.
+- The exact cycle of the first credit after reset beyond its lower bound,
+  because the specification gives it only approximately.
+- Table values that are not positive normal binary32 numbers or +0. The
+  bench writes only legal values.
+- Energies within 2⁻⁸ of the saturation limit are compared with the clamped
+  model value and the full bound, so saturation there is checked only
+  loosely.
