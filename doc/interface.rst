@@ -251,8 +251,9 @@ The register port is a four-phase request and acknowledge in ``reg_clk``.
 4. The engine drops ``reg_ack`` or ``reg_err``. The host may raise
    ``reg_req`` again from the next cycle.
 
-An access takes about 12 ``reg_clk`` cycles, most of them in the two
-synchronizers. ``reg_rdata`` is 0 except with ``reg_ack`` on a read.
+``reg_ack`` rises at the third ``reg_clk`` edge after the request is
+registered, and a host that drops ``reg_req`` at once can make one access
+every six ``reg_clk`` cycles. ``reg_rdata`` is 0 except with ``reg_ack`` on a read.
 
 Outcome when a reset meets an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,11 +269,15 @@ synchronized back, is 0.
      - outcome
    * - ``rst_n`` is asserted, or ended less than three ``reg_clk`` edges
        ago, when the request is registered
-     - ``reg_err``. The request is not forwarded and nothing changes.
+     - ``reg_err``, and nothing changes. A request registered exactly three
+       edges after the reset ended may go either way, and one registered
+       four or more edges after it is forwarded.
    * - ``rst_n`` is asserted after the request was forwarded and before
        ``reg_ack``
-     - ``reg_err``. The request is withdrawn. The core reset clears every
-       register. A table write may or may not have reached the tables, whose
+     - ``reg_err``, or ``reg_ack`` when the reset starts within three
+       ``reg_clk`` edges before the acknowledge edge, and then only for an
+       access that the core has completed. The request is withdrawn. The
+       core reset clears every register. A table write may or may not have reached the tables, whose
        contents a reset keeps, so the host must write it again.
    * - ``rst_n`` is asserted after ``reg_ack``
      - the access is complete. ``reg_ack`` holds until ``reg_req`` drops.

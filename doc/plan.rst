@@ -590,10 +590,13 @@ Both clocks must run while a reset is asserted.
        and the engine goes on running.
 
 The ``rst_n`` minimum covers the register side seeing the core in reset
-(three ``reg_clk`` edges through the synchronizer), withdrawing its request
-(one more edge) and the core seeing the request withdrawn (three ``clk``
-edges) before the reset ends, so no access crosses from before a core reset
-to after it.
+(three ``reg_clk`` edges through the synchronizer) and withdrawing its
+request (one more edge) before the reset ends, so no access crosses from
+before a core reset to after it. That needs about 41 ns, and the minimum
+leaves 19 ns of margin. ``reg_rst_n`` needs one ``reg_clk`` cycle with ``clk``
+at its ``func`` period, and four are specified. With ``clk`` at its
+``shift`` period five would be needed, but no register access is made in
+``shift`` mode.
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -153,15 +153,26 @@ random value.
        then closes it, runs 3,000 more pairs, an empty interval and a short
        one. The activity of this run is the one for power.
      - R3, R9
-   * - ``+test=pairs``
-     - single pairs of the 42 cases in ``tests/cases/single_pairs.hex``
-       (``r2 = 0``, one LSB, 0.25σ to 3σ including σ and ``2^{1/6} σ``, and
-       the largest ``r2``, for three type pairs) in replicas 0 to 7, one
-       case per interval, with the own window at full coupling in replicas
-       1 to 3. Then bursts of one to four pairs of replicas 0 and 1 followed
-       by ``interval_end`` after 0 to 6 idle cycles, and runs of up to 24
-       ``interval_end`` words back to back and between pairs.
-     - R1, R2, R4
+   * - ``+test=single``
+     - single pairs of the 57 cases in ``tests/cases/single_pairs.hex``,
+       one pair in each of replicas 0 to 7 and one case per interval, with
+       the own window at full coupling in replicas 1 to 3. The cases cover
+       ``r2 = 0``, one LSB, 0.25σ to 3σ including σ and ``2^{1/6} σ``, and
+       the largest ``r2`` for three type pairs, a σ of 0.01 Å at which every
+       low bit of ``r2`` changes ``u``, and a ``4ε`` of 10¹⁰ kT that drives
+       window energies past both saturation limits.
+     - R1
+   * - ``+test=boundary``
+     - bursts of one to four pairs of replicas 0 and 1, the first entries
+       the sweep reads, followed by ``interval_end`` after 0 to 6 idle
+       cycles, and the same behind a full queue. Both intervals' totals are
+       checked.
+     - R4
+   * - ``+test=credits``
+     - nine ``interval_end`` words sent to the stopped engine after reset,
+       then runs of up to 24 back to back and between pairs, with ``N`` of
+       4. The credit count must come back to six.
+     - R2
    * - ``+test=traffic +seed=1`` and ``+test=traffic +seed=2
        +verilator+rand+reset+2 +verilator+seed+2``
      - random gaps, random ``axis_tready`` and ``dec_ready``, an empty
@@ -192,10 +203,12 @@ random value.
        the first ``reg_clk`` cycle after each reset ends, and ``pair_valid``
        is driven at random during ``rst_n``.
      - R5, R7
-   * - ``+test=handshake +reset=core``, ``+reset=reg`` and ``+reset=both``
+   * - ``+test=handshake +reset=all`` (or ``core``, ``reg``, ``both``)
      - starts a register access and asserts the reset at its minimum length
        in each ``reg_clk`` cycle of the handshake, from the cycle in which
-       ``reg_req`` rises to the one after the response drops.
+       ``reg_req`` rises to eight cycles after the response, which covers
+       the acknowledge falling on both sides. Each offset is tried with a
+       read and a write, or with the request held and abandoned.
      - R5
 
 Resets against a register access

@@ -145,7 +145,7 @@ module fep_metropolis (
   // STAGE 4: TABLE AND BOUND
   // The compare lfsr < (m >> n) is done as (lfsr + 1) << n <= m, so the
   // shift moves to the LFSR side, which is known early.
-  logic [32:0] lfsr_next;
+  logic [32:0] lfsr_plus_one;
   logic [63:0] bound;
   logic        accept_s4;
   logic        reject_s4;
@@ -154,8 +154,8 @@ module fep_metropolis (
   logic [11:0] g_s4;
   logic [31:0] bound_s4;
 
-  assign lfsr_next = {1'b0, lfsr_s3} + 33'd1;
-  assign bound = {31'd0, lfsr_next} << n_s3;
+  assign lfsr_plus_one = {1'b0, lfsr_s3} + 33'd1;
+  assign bound = {31'd0, lfsr_plus_one} << n_s3;
 
   always_ff @(posedge stage_clk[3]) begin
     accept_s4 <= accept_s3;

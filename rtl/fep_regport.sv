@@ -217,16 +217,11 @@ module fep_regport (
   end
 
   // CORE RESULT CAPTURE
-  // The result is loaded only while ack_level is low, so it is stable
-  // whenever the register side can sample it.
-  logic result_load;
   logic result_clk;
-
-  assign result_load = finish & ~ack_level;
 
   fep_clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (result_load),
+    .enable    (finish),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );
