@@ -32,7 +32,7 @@ module fep_window_path (
   localparam int PAIR_STAGES = 5;
   localparam int WINDOW_STAGES = 25;
 
-  // Window stages of each unit; a unit's inputs come from the stage before its first
+  // First window stage of each unit, whose inputs come from the stage before
   localparam int SCALE_FIRST = 2;
   localparam int SHIFT_FIRST = 6;
   localparam int RECIP_FIRST = 8;
@@ -42,9 +42,10 @@ module fep_window_path (
   localparam int FIXED_FIRST = 24;
 
   // VALIDS
-  // pair_valid[1] marks the pair register and pair_valid[2..5] the stages of
-  // u; window_valid[n] marks window stage n. Each window of a pair enters
-  // stage 1 one cycle after the last, while the pair register still holds it.
+  // pair_valid[1] marks the pair register and pair_valid[2..5] the first four
+  // stages of u. window_valid[n] marks window stage n. The windows of a pair
+  // enter stage 1 in three consecutive cycles while the pair register still
+  // holds the pair, which the three-cycle input spacing guarantees.
   logic [PAIR_STAGES:1]   pair_valid;
   logic [WINDOW_STAGES:1] window_valid;
   logic                   issue;
@@ -122,8 +123,9 @@ module fep_window_path (
   end
 
   // U PER PAIR
-  // u is held in the last stage for the three cycles in which its windows
-  // pass the shift stage, and the next pair replaces it no earlier.
+  // The last stage of u has no valid bit. It holds u for the three cycles in
+  // which the pair's windows pass the shift stage, and the next pair cannot
+  // replace it earlier.
   logic         u_zero;
   logic [10:0]  u_exponent;
   logic [W-1:0] u_significand;
