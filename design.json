@@ -24,6 +24,7 @@
     "rtl/fep_mul_array.sv",
     "rtl/fep_newton_step.sv",
     "rtl/fep_pair_power.sv",
+    "rtl/fep_prefix_adder.sv",
     "rtl/fep_queue.sv",
     "rtl/fep_ram_256x64.sv",
     "rtl/fep_ram_64x256.sv",

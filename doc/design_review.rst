@@ -59,7 +59,7 @@ First review
        core reset state is synchronized into ``reg_clk``, and a request that
        meets a core reset ends with ``reg_err``. Minimum reset lengths are
        specified.
-     - ``+test=resets``
+     - ``+test=resets`` (three starts), ``+test=handshake``
    * - R6
      - A stop held only dispatch, so a table write could meet a running
        sweep on the single-port window table.

@@ -215,10 +215,11 @@ Resets against a register access
 --------------------------------
 
 The reset runs judge each access by the outcome table of the interface
-specification, section Register port. The bench sees ``rst_n`` at the pin,
-while the register side sees it three ``reg_clk`` edges later, so a
-``reg_ack`` that arrives within four ``reg_clk`` periods after ``rst_n``
-falls is accepted in place of ``reg_err``.
+specification, section Register port. A ``reg_ack`` may replace ``reg_err``
+when ``rst_n`` falls within three ``reg_clk`` edges before the acknowledge
+edge. The bench samples the acknowledge one edge after it is set, so it
+accepts a ``reg_ack`` seen up to four ``reg_clk`` periods after ``rst_n``
+falls, and then a read must return the value from before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +252,39 @@ After every ``rst_n`` the bench checks the six credits, the reset values of
 ``CTRL``, ``NREP``, ``LFSR``, ``DROPPED``, ``INTERVAL`` and ``STATUS``, and
 then runs full intervals, whose totals would carry any bank or frame entry
 the reset left behind.
+
+Results on the RTL
+------------------
+
+All eleven runs pass on the RTL as first integrated. Together they take
+about 5 s of simulation, and the longest is the workload run at 0.9 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - bound
+   * - ``pairs_per_kcycle`` (16,384 of 16,384 cycles)
+     - 1000
+     - at least 999
+   * - ``interval_end_cycles``, worst in the workload run
+     - 246
+     - at most 320
+   * - ``credit_latency``, worst outside backpressure
+     - 5
+     - at most 5
+   * - largest total error, as a share of its bound
+     - 0.12
+     - at most 1
+
+The mutant check catches 26 of 30 drawn mutants and passes its control
+draw. The survivors are three stuck or inverted low-order bits inside tile
+multipliers and the Newton step, whose errors stay well inside the
+tolerance, and one inverted bit of the reciprocal seed table, which the two
+Newton steps correct. The control draw leaves one survivor, the register
+``busy_last`` of the dispatch stuck at 0, which no run tells apart. The
+gate-level runs wait for a synthesized netlist.
 
 Running the bench
 -----------------
