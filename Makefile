@@ -2,13 +2,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 NUM_CORES ?= 4
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 5
 
 -include flow/flow.mk
 -include flow/engine.mk
 
+TILE_PLACED = build/fep_tile/results/asap7/fep_tile/base/3_place.odb
+
 # FUNCTION
-.PHONY: bench bench-tile mutants mutants-tile
+.PHONY: bench bench-tile function function-tile
 
 bench:
 	signoff run signoff/fep_engine.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench-fep_engine
@@ -16,18 +18,56 @@ bench:
 bench-tile:
 	signoff run signoff/fep_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench-fep_tile
 
-mutants:
-	signoff run signoff/fep_engine.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants-fep_engine
+# Bench and mutants in one run, so the bench is built once.
+function:
+	signoff run signoff/fep_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-fep_engine
 
-mutants-tile:
-	signoff run signoff/fep_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants-fep_tile
+function-tile:
+	signoff run signoff/fep_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-fep_tile
+
+# CONSTRAINTS BEFORE ROUTING
+.PHONY: early-tile early-engine
+
+early-tile: tile-place
+	signoff run signoff/fep_tile.toml --early $(TILE_PLACED) -j $(SIGNOFF_CORES) --out build/signoff/early-fep_tile
+
+early-engine: engine-synth
+	signoff run signoff/fep_engine.toml --early $(ENGINE_RESULTS)/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/early-fep_engine
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: check-floorplan check-floorplan-fault
+
+check-floorplan: tile-place
+	CHECK_DB=$(TILE_PLACED) CHECK_CONFIG=flow/fep_tile/config.mk \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# The check must fail on a copy with a macro turned and a pin moved.
+check-floorplan-fault: tile-place
+	@mkdir -p build/check
+	CHECK_DB=$(TILE_PLACED) FAULT_DB=build/check/fault.odb \
+	  openroad -exit -no_init -threads 1 scripts/floorplan_fault.tcl
+	@if CHECK_DB=build/check/fault.odb CHECK_CONFIG=flow/fep_tile/config.mk \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > build/check/fault.log 2>&1; then \
+	  echo "floorplan check passed a faulty database"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/check/fault.log; echo "floorplan check failed on the faulty database, as it must"; \
+	fi
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
+.PHONY: ci ci-flow
 
-ci: bench bench-tile
+ci-flow: tile-place
+	$(MAKE) early-tile check-floorplan check-floorplan-fault
+	$(MAKE) early-engine
+
+ci:
+	$(MAKE) -j 3 --output-sync=target function function-tile ci-flow
 
 .PHONY: help
 help:
-	@echo "make ci          checks run on every landing"
-	@echo "make bench       testbench on the RTL through signoff"
+	@echo "make ci                checks run on every landing"
+	@echo "make function          bench and mutants of fep_engine through signoff"
+	@echo "make function-tile     the same for fep_tile, tested where it stands"
+	@echo "make tile-place        fep_tile through placement"
+	@echo "make engine-place      fep_engine through placement, on the tile's views"
+	@echo "make check-floorplan   placed tile against the floorplan and scan targets"

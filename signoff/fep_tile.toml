@@ -6,6 +6,31 @@ synth = "build/fep_tile/results/asap7/fep_tile/base/1_2_yosys.v"
 odb = "build/fep_tile/results/asap7/fep_tile/base/6_final.odb"
 gds = "build/fep_tile/results/asap7/fep_tile/base/6_final.gds"
 
+# PORT BUDGETS
+# Derived from the top's placement in the Taffeta-FEP floorplan note: the
+# spine's registers launch and capture across the tile edge in one cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0, 0.6]
+output_ns = [0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0, 0.8]
+output_ns = [0, 0.8]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fep_tile_func.sdc"]

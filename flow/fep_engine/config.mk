@@ -1,0 +1,60 @@
+export DESIGN_NAME     = fep_engine
+export DESIGN_NICKNAME = fep_engine
+export PLATFORM        = asap7
+
+TILE_VIEWS ?= build/views
+ENGINE_DIR  = flow/fep_engine
+
+# DESIGN
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv macros/*.sv))
+export SDC_FILE      = constraints/fep_engine_func.sdc
+export FEP_SDC_FILE  = $(SDC_FILE)
+export FEP_SCAN_FREE = 1
+
+# MACROS
+# The tile enters as its abstract and its timing models, one per corner.
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/fep_tile.lef
+export ADDITIONAL_LIBS = $(BANK_LIB) $(TILE_VIEWS)/fep_tile_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_tile_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export SYNTH_OPT_HIER          = 1
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1176
+export POST_SYNTH_TCL          = $(ENGINE_DIR)/synth.tcl
+
+# FLOORPLAN
+# The outline follows from the tile's side, so outline.tcl sets DIE_AREA and
+# CORE_AREA before the flow draws the die.
+export PRE_FLOORPLAN_TCL   = $(ENGINE_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(ENGINE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(ENGINE_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(ENGINE_DIR)/pdn.tcl
+
+# PLACEMENT
+# Ports are buffered in mouths.tcl, ahead of the fences.
+export PRE_GLOBAL_PLACE_TCL  = $(ENGINE_DIR)/mouths.tcl
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_DIR)/mouths_release.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_DIR)/place.tcl
+export DONT_BUFFER_PORTS     = 1
+export PLACE_DENSITY         = 0.55
+
+# ROUTING
+# Over the tiles only M7 is free. M8 and M9 carry the supply.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# PORT BUFFERS
+# The flow buffers the ports only after this hook, so we do it here, with the
+# platform's dont-use list, to fence the buffers with their registers.
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports
+
+proc port_buffers {pattern} {
+  set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach glob $pattern {
+      if {[string match $glob [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+          lappend cells [$iterm getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# The registers right behind a link: the endpoints that its inputs reach and
+# the startpoints of its outputs.
+proc port_registers {pattern} {
+  set inputs [get_ports -quiet -filter "direction == input" $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  set pins {}
+  if {[llength $inputs]} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  set cells {}
+  foreach pin $pins {
+    if {![get_property $pin is_port]} {
+      lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Fences the cells against one side of the channel mouth, in a box deep
+# enough to fill its rows to half. The tiles' halo leaves about 8 um of rows
+# in the 10 um channel.
+proc fence_mouth {name cells side} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tile [tile_side]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set row_base [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+
+  # Box edges on the site and row grid, or the detailed placer finds cells
+  # astride them.
+  set low [expr {$row_base + (($tile - $row_base + $row_height - 1) / $row_height) * $row_height}]
+  set high [expr {$row_base + (([$die yMax] - $tile - $row_base) / $row_height) * $row_height}]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set depth [expr {max(2000, int($area / 0.5 / ($high - $low - 2000)))}]
+  set depth [expr {(($depth + $site_width - 1) / $site_width) * $site_width}]
+  if {$side eq "west"} {
+    set box [list 0 $low $depth $high]
+  } else {
+    set right [expr {([$die xMax] / $site_width) * $site_width}]
+    set box [list [expr {$right - $depth}] $low $right $high]
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts "$name: [llength $cells] cells fenced in [lmap value $box {ord::dbu_to_microns $value}]"
+}
+
+# MOUTHS
+set west_buffers [port_buffers pair_*]
+set east_buffers [port_buffers {axis_* dec_*}]
+fence_mouth west_mouth [concat $west_buffers [port_registers pair_*]] west
+fence_mouth east_mouth [concat $east_buffers [port_registers {axis_* dec_*}]] east
+
+# Timing-driven placement starts by removing buffers, those of the ports
+# too, so the port buffers are held until global placement is done.
+foreach inst [concat $west_buffers $east_buffers] {
+  $inst setDoNotTouch 1
+}

@@ -1,0 +1,5 @@
+foreach group {west_mouth east_mouth} {
+  foreach inst [[[ord::get_db_block] findGroup $group] getInsts] {
+    $inst setDoNotTouch 0
+  }
+}

@@ -1,0 +1,2 @@
+source flow/common/checks.tcl
+check_constraints $::env(FEP_SDC_FILE)

@@ -1,0 +1,64 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = fep_tile
+export DESIGN_NICKNAME = fep_tile
+
+TILE_RTL ?= rtl/fep_pkg.sv $(filter-out rtl/fep_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export VERILOG_FILES = $(TILE_RTL)
+export SDC_FILE = constraints/fep_tile_func.sdc
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ORFS drops SDC_FILE after synthesis, and the hooks still need it.
+export FEP_SDC_FILE = $(SDC_FILE)
+export FEP_SCAN_FREE = 1
+
+# MACROS
+TILE_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+TILE_MACRO_LIBS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(TILE_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_MACRO_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+# Constants cross module ports only with this, and a register loaded with a
+# constant through a port is otherwise left as an unconstrained endpoint.
+export SYNTH_OPT_HIER = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export POST_SYNTH_TCL = flow/fep_tile/synth.tcl
+
+# FLOORPLAN
+# The side is a whole number of rows and sites, so mirrored copies keep both
+# grids. The core sits four rows in from the die edge.
+export DIE_AREA = 0 0 120.96 120.96
+export CORE_AREA = 1.08 1.08 119.88 119.88
+export IO_CONSTRAINTS = flow/fep_tile/pins.tcl
+export POST_FLOORPLAN_TCL = flow/fep_tile/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/fep_tile/macros.tcl
+export PDN_TCL = flow/fep_tile/pdn.tcl
+export POST_PDN_TCL = flow/fep_tile/pdn_checks.tcl
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# PLACEMENT
+# The pins are placed after a first global placement, within the region and
+# groups that the floorplan gave them.
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = flow/fep_tile/place.tcl
+export FEP_PLACE_SETUP_MARGIN = 25

@@ -1,0 +1,59 @@
+# PHYSICAL FLOW
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+TILE_CONFIG = flow/fep_tile/config.mk
+TILE_WORK ?= build/fep_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/fep_tile/base
+TILE_LOGS = $(TILE_WORK)/logs/asap7/fep_tile/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# to it. DFFHQx4 has no scan twin and must not be mapped.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ABC maps for delay alone and gave 45% SLVT cells against a cap of 35%.
+# Synthesis therefore maps to LVT and RVT, and the timing repairs of the later
+# stages take SLVT only where a path needs it.
+TILE_SYNTH_DONT_USE = $(TILE_DONT_USE) *_ASAP7_75t_SL
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+  WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES)
+
+TILE_COMMON = constraints/fep_tile_func.sdc flow/common/checks.tcl
+
+# ORFS rebuilds by date. Each stage here keeps the hash of its inputs beside its
+# database, and runs again only when that hash changes. A stage's inputs are its
+# files, the hash of the stage before it, and the settings of config.mk above
+# the section of the next stage.
+define tile_stage
+	@mkdir -p $(TILE_RESULTS)
+	@hash=$$( { sha256sum $(2); sed '/^# $(4)$$/q' $(TILE_CONFIG); echo '$(5)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(TILE_RESULTS)/$(1).odb ] && [ "$$hash" = "$$(cat $(TILE_RESULTS)/$(1).hash 2>/dev/null)" ]; then \
+	  echo "fep_tile $(1): inputs unchanged"; \
+	else \
+	  rm -f $(TILE_RESULTS)/$(1).hash; \
+	  start=$$(date +%s); \
+	  $(TILE_ORFS) DONT_USE_CELLS='$(5)' $(3) && echo $$hash > $(TILE_RESULTS)/$(1).hash && \
+	  echo "fep_tile $(1): $$(( $$(date +%s) - start )) s" | tee $(TILE_LOGS)/$(1).time; \
+	fi
+endef
+
+.PHONY: tile-synth tile-floorplan tile-place tile-image
+
+# The elaborated RTL stands for the source files, so that edits to modules
+# outside the tile leave its synthesis alone.
+tile-synth:
+	@$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' do-yosys-canonicalize >/dev/null
+	$(call tile_stage,1_synth,$(TILE_COMMON) $(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil flow/fep_tile/synth.tcl,do-yosys do-1_synth,FLOORPLAN,$(TILE_SYNTH_DONT_USE))
+
+tile-floorplan: tile-synth
+	$(call tile_stage,2_floorplan,$(TILE_COMMON) $(TILE_RESULTS)/1_synth.hash flow/common/scan_swap.tcl \
+	  $(wildcard flow/fep_tile/pins.tcl flow/fep_tile/floorplan.tcl flow/fep_tile/macros.tcl flow/fep_tile/pdn*.tcl),do-floorplan,PLACEMENT,$(TILE_DONT_USE))
+
+tile-place: tile-floorplan
+	$(call tile_stage,3_place,$(TILE_COMMON) $(TILE_RESULTS)/2_floorplan.hash flow/fep_tile/place.tcl,do-place,CLOCK TREE,$(TILE_DONT_USE))
+
+# The picture is drawn without a display, on Qt's offscreen platform.
+tile-image: tile-place
+	IMAGE_DB=$(TILE_RESULTS)/3_place.odb IMAGE_FILE=$(TILE_WORK)/fep_tile_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/layout_image.tcl
