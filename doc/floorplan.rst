@@ -1,7 +1,7 @@
 Taffeta-FEP floorplan note
 ==========================
 
-The tile ``fep_tile`` is a square die of 120.96 µm with its core 1.08 µm in
+The tile ``fep_tile`` is a square die of 116.37 µm with its core 1.08 µm in
 from every edge. The four macros fill the west side. The window table and the
 type-pair table stand in a column against the west core edge, and the two
 accumulation banks stand against the north and south core edges beside that
@@ -18,7 +18,9 @@ a list of instances.
 Tile size
 ---------
 
-We size the core from the first synthesis of the full tile (``SIG_W`` = 18)
+We size the core from the synthesis of the full tile at ``SIG_W`` = 16, the
+width chosen for the total cell count (see the Taffeta-FEP specification,
+section Size)
 and keep the specification's 54% utilization, counted as placed standard
 cells (taps and fill aside) plus macros over the core area. Flops and other
 cells are counted apart, because every flop becomes an ``SDFHx1`` after
@@ -31,30 +33,32 @@ synthesis and grows by a quarter.
      - count
      - area (µm²)
    * - flops, as ``SDFHx1`` (0.3645 µm² each)
-     - 3,980
-     - 1,450.7
+     - 3,762
+     - 1,371.2
    * - other cells, clock gates included
-     - 29,086
-     - 3,136.7
+     - 25,103
+     - 2,671.4
    * - hold buffers, five ``BUFx2`` (0.0729 µm²) on each of 494 macro data
        inputs
      - 2,470
      - 180.1
    * - clock tree and repair after the tree, 3% of the logic
      -
-     - 137.6
+     - 121.3
    * - macros (LEF outlines)
      - 4
      - 2,726.5
    * - total
      -
-     - 7,631.6
+     - 7,070.5
 
 The macro data inputs are 74 on the type-pair table, 264 on the window table
 and 78 on each bank, whose write masks are tied high. The total at 54% needs
-14,133 µm² of core, or 118.9 µm on a side. We round the core to 118.80 µm, a
-whole number of rows and sites, which gives 54.1% when the design is complete.
-Placement alone reaches 51.4%, since the tree and the hold buffers come later.
+13,094 µm² of core, or 114.4 µm on a side. We round the core to 114.21 µm (423
+rows and 2,115 sites), which gives 54.2% when the design is complete, and the
+die to 116.37 µm. Placement alone stays near 51%, since the tree and the hold
+buffers come later. At ``SIG_W`` = 18 the same table gave a core of
+118.80 µm.
 
 A change of ``SIG_W`` moves the size most. The side is then set again from the
 same table.
@@ -70,16 +74,16 @@ Macros
      - upper right (µm)
      - orientation
    * - window table, ``fakeram7_64x256``
-     - (1.080, 73.080)
-     - (34.330, 119.880)
+     - (1.080, 68.490)
+     - (34.330, 115.290)
      - MY
    * - type-pair table, ``fakeram_256x64``
-     - (1.080, 31.080)
-     - (17.800, 73.080)
+     - (1.080, 26.490)
+     - (17.800, 68.490)
      - MY
    * - upper bank, ``fakeregfile_64x64``
-     - (44.334, 91.880)
-     - (52.694, 119.880)
+     - (44.334, 87.290)
+     - (52.694, 115.290)
      - MY
    * - lower bank, ``fakeregfile_64x64``
      - (27.810, 1.080)
@@ -156,8 +160,8 @@ Port budgets
 ------------
 
 In the top, the tiles sit two by two around the spine, mirrored so that every
-pin corner faces the spine's centre. With the tile side ``T`` = 120.96 µm the
-die is 251.92 µm high and 335.89 µm wide, and the spine is 93.97 µm wide. From
+pin corner faces the spine's centre. With the tile side ``T`` = 116.37 µm the
+die is 242.74 µm high and 323.65 µm wide, and the spine is 90.91 µm wide. From
 the spine's centre to the farthest pin of a tile's pin group is about 75 µm of
 route, which two ``BUFx4`` stages drive.
 

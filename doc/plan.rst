@@ -619,8 +619,8 @@ Tile
 The tile is square at 54% utilization, counted as placed standard cells
 (taps and fill aside) plus macros over the core area, and routes M1 to M6.
 The first synthesis gives the real area, and the side follows from it. At
-``SIG_W`` = 18 the tile is 120.96 µm square with a core of 118.80 µm, derived
-in the Taffeta-FEP floorplan note, so the top is about 335.9 x 251.9 µm.
+``SIG_W`` = 16 the tile is 116.37 µm square with a core of 114.21 µm, derived
+in the Taffeta-FEP floorplan note, so the top is about 323.7 x 242.7 µm.
 
 - All tile signal pins sit on one edge, near the corner that faces the
   spine's center, on M4 and M6.

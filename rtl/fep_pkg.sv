@@ -2,7 +2,7 @@
 package fep_pkg;
 
   // TILE ARITHMETIC
-  localparam int SIG_W = 18;  // significand, leading one included
+  localparam int SIG_W = 16;  // significand, leading one included
 
   // SIZES
   localparam int TILES = 4;

@@ -42,8 +42,8 @@ export POST_SYNTH_TCL = flow/fep_tile/synth.tcl
 # FLOORPLAN
 # The side is a whole number of rows and sites, so mirrored copies keep both
 # grids. The core sits four rows in from the die edge.
-export DIE_AREA = 0 0 120.96 120.96
-export CORE_AREA = 1.08 1.08 119.88 119.88
+export DIE_AREA = 0 0 116.37 116.37
+export CORE_AREA = 1.08 1.08 115.29 115.29
 export IO_CONSTRAINTS = flow/fep_tile/pins.tcl
 export POST_FLOORPLAN_TCL = flow/fep_tile/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/fep_tile/macros.tcl

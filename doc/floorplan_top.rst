@@ -1,0 +1,275 @@
+Taffeta-FEP top floorplan note
+==============================
+
+The top ``fep_engine`` is a 4:3 die with the four tiles in its corners and a
+vertical spine between the west and east pairs. A horizontal channel runs
+between the upper and lower pairs on both sides of the spine. Each tile is
+turned so that its pin corner faces the centre of the spine, where dispatch,
+the sweep and the table port meet the tiles. The pair link enters at the west
+mouth of the channel, the Bennett stream and the decisions leave from the east
+mouth, the register port sits on the south edge of the spine and the clock,
+reset and scan pins on its north edge. The four frame banks stand at the two
+ends of the spine.
+
+The flow reads the tile's side from the tile's LEF, finds tiles and banks by
+master name and ports by name pattern, and places nothing from a list of
+instances. The scripts are in ``flow/fep_engine``, and ``make engine-place``
+runs them.
+
+Outline
+-------
+
+For a tile of side ``T`` and a channel of height ``c`` the die is
+
+- ``H = 2T + c`` high,
+- ``W = 4H/3`` wide,
+- with a spine ``S = W - 2T = (2T + 4c)/3`` wide.
+
+The specification allows a channel of at most 10 µm. We take the widest
+channel up to 10 µm that puts the pins of the mirrored row of tiles on their
+tracks (see Tile pins and tracks), so ``c`` lies within 0.2 µm of 10 µm. The
+tiles touch the die edges, and the core starts one row above the die's south
+edge and ends one row below its north edge. A rail on the die edge itself
+loses all its vias (PDN-0195), and the cells of that row would hang on an
+unconnected VSS rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - formula
+     - placed database (µm)
+   * - tile side ``T``
+     - tile LEF
+     - 120.960
+   * - channel ``c``
+     - at most 10, on track
+     - 9.984
+   * - die height ``H``
+     - ``2T + c``
+     - 251.904
+   * - die width ``W``
+     - ``4H/3``
+     - 335.872
+   * - spine width ``S``
+     - ``W - 2T``
+     - 93.952
+
+The figures follow the tile. With the 116.37 µm tile of the Taffeta-FEP
+floorplan note the same rules give ``c`` = 9.966 µm, a die of
+323.608 x 242.706 µm and a spine of 90.868 µm.
+
+Placement of units
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - orientation
+   * - tiles, in order of instance name
+     - south-west, south-east, north-west, north-east corners
+     - chosen from the tile's pin corner
+   * - frame banks ``fakeram_256x64``, in order of instance name
+     - south-west, south-east, north-west, north-east ends of the spine, 2 µm
+       from the tile, against the die edge
+     - MY on the west side and R0 on the east, pins toward the spine's axis
+   * - pair receiver, credit flop and their port buffers
+     - fence at the west mouth, from the die edge about 9 µm into the channel
+     -
+   * - east output registers, ready logic and their port buffers
+     - fence at the east mouth, about 13 µm deep
+     -
+   * - channel registers, queue, dispatch, sweep, Metropolis, drain, register
+       port
+     - spine and channels, by the placer
+     -
+
+The tile's pins lie on one edge near one corner. The script finds that corner
+from the pins' mean position and mirrors each tile so that the corner lands
+next to the spine and the channel. The tile of this database has its pins on
+the east edge near the south corner, so the lower tiles are MX (west) and R180
+(east), and the upper tiles R0 and MY.
+
+The banks stand at the ends of the spine, because its middle carries the
+wiring of four tile pin groups into dispatch and the sweep. A bank's read data
+is registered beside it, and its address and write data come from the
+Coulomb read-add-write, the sweep and the drain in the middle of the spine.
+These are the top's worst register paths at placement, with about 100 ps to
+spare. Between the two banks at each end remain 56.5 µm of rows for the
+register port (south) and the clock and scan logic (north).
+
+The west link keeps 35% of the cycle inside. The receiver registers every
+word at the mouth, within a few µm of the pins, and a second register carries
+it along the channel to the queue. The fence holds exactly the registers that
+the link's inputs reach and the register that drives ``pair_credit``. At the
+east mouth it holds the registers that drive ``axis_*`` and ``dec_*`` and
+everything that ``axis_tready`` and ``dec_ready`` reach (pointers, valid flags
+and the queue's clock gates). Each fence is sized to fill its rows to half.
+The port buffers are inserted before the fences are drawn, so they sit inside
+them, and they are held until global placement has finished, since
+timing-driven placement starts by removing buffers.
+
+Pins
+----
+
+Pins stand on every other track, with the layers taking turns, centred on
+their segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (µm)
+     - room (µm)
+   * - west, channel mouth
+     - ``pair_*``
+     - 82
+     - M4 (41), M6 (41)
+     - 5.1
+     - 10
+   * - east, channel mouth
+     - ``axis_*``, ``dec_*``
+     - 101
+     - M4 (51), M6 (50)
+     - 6.3
+     - 10
+   * - south, spine
+     - ``reg_*``
+     - 86
+     - M5
+     - 8.2
+     - 56.5 between the banks
+   * - north, spine
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 45
+     - M5
+     - 4.2
+     - 56.5 between the banks
+
+On M4 every other track is 0.096 µm, on M6 0.128 µm and on M5 0.096 µm, so
+the east mouth, the fullest, uses two thirds of its channel.
+
+Tile pins and tracks
+--------------------
+
+M4 and M6 allow wires only on their tracks (RIGHTWAYONGRIDONLY), and so a
+tile pin must land on a track of the top. A tile that is not mirrored in y
+keeps its pins on the top's tracks wherever it stands on the 0.192 µm grid,
+since both levels use the platform's track offsets. A mirrored tile whose top
+edge is at ``y`` has its M4 pins on track only if ``y ≡ 0.024 µm`` modulo
+0.048 µm, and its M6 pins only if ``y ≡ 0.032 µm`` modulo 0.064 µm. The two
+conditions never hold together. The row that is mirrored therefore has one
+layer's pins off track at best.
+
+- With the pin corner at the south, the lower row is mirrored and its top
+  edge is ``T``, which the top cannot move. In the placed database every one
+  of the 338 pins of each lower tile is off track.
+- With the pin corner at the north, the upper row is mirrored and the top
+  chooses its top edge through ``c``. With the platform's tracks half the pins
+  (one layer) stay off track. If both levels draw the M6 tracks with a y offset
+  of 0.012 µm instead of 0.016 µm, every pin lands on track, at
+  ``c`` = 9.816 µm for ``T`` = 120.96 µm.
+
+The floorplan script reports the count of pins off track for each tile. Pins
+off track will need off-grid access in detailed routing, which has not been
+tried.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (µm)
+     - pitch (µm)
+     - extent
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+     - spine and channels
+   * - M5
+     - vertical straps, VDD and VSS 0.072 µm apart
+     - 0.12
+     - 5.4
+     - spine and channels
+   * - M6
+     - horizontal straps, 0.096 µm apart
+     - 0.288
+     - 5.4
+     - spine and channels
+   * - M7
+     - vertical straps, 0.448 µm apart
+     - 0.544
+     - 10.8
+     - whole die
+   * - M8
+     - horizontal straps, 1.6 µm apart
+     - 1.6
+     - 21.6
+     - whole die
+   * - M9
+     - vertical straps, 1.6 µm apart
+     - 1.6
+     - 21.6
+     - whole die
+
+The tiles block M1 to M6, so the rails and the M5 and M6 straps stop at their
+edges, while M7 to M9 cross the whole die. A macro grid on each tile joins its
+M6 supply pins to the M7 straps above them, about 500 via arrays a tile. The
+banks carry their rails on M4 under the M5 straps, and a macro grid adds the
+M4 to M5 vias. Where an M5 strap lies only partly over a bank's edge, pdngen
+leaves that crossing without a via (PDN-0110), and the neighbouring straps
+carry the current.
+
+The V6 cuts stand at a pitch of 0.078 µm and the V8 cuts at 0.114 µm, which
+keeps the 45 nm between V6 cuts of 32 nm and the 57 nm between V8 cuts of
+40 nm that the deck asks for. pdngen's default pitch is closer, and the flow's
+own checks do not see it. After placement ``global_connect`` ties the port and repair
+buffers to the grid, and the flow stops if any supply pin stays open.
+
+The top's share of the static drop is 2.0%, from the bumps on M9 to the tile
+pins and the spine's cells. It has not been analysed yet, since it needs the
+bump positions and the routed design's power.
+
+Placement result
+----------------
+
+Figures are from global and detailed placement at the slow corner, with
+estimated wires and ideal clocks. They rest on the tile's timing models from
+its placed database and on the banks' typical Liberty, derated by 10%, so
+they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells of the top (taps aside, port and repair buffers in)
+     - 27,226
+   * - their area
+     - 3,927 µm²
+   * - WNS, TNS with ``scan_en`` free, as the flow times it
+     - +18 ps, 0
+   * - WNS, TNS with ``scan_en`` at 0, as ``func`` is signed off
+     - +59 ps, 0
+   * - worst register to register
+     - +97 ps, queue read pointer to a bank address
+   * - pair link input, ``pair_credit``
+     - +291 ps, +254 ps
+   * - east outputs, east ready inputs
+     - +437 ps, +399 ps
+   * - global routing overflow
+     - 0, with at most 23% of M3 in use
+
+The worst path with ``scan_en`` free runs from the ``scan_en`` pin to the scan
+enables of the sweep, and the worst path in ``func`` from ``rst_n`` to the
+reset pin of a tile. Both start at the north pins with half the cycle outside
+and cross the spine through a buffer tree.
