@@ -684,6 +684,38 @@ Budgets
 - Size: about 27,000 cells a tile and 15,000 for the top's own logic. The
   cell ceiling per level is twice that.
 
+Size
+~~~~
+
+``SIG_W`` is chosen within 16 to 20 to come nearest 123,000 placed cells in
+all (four tiles and the top's own logic). The first synthesis counted, with
+buffers and ties included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``SIG_W`` = 18
+     - ``SIG_W`` = 16
+   * - tile, synthesized
+     - 33,066
+     - 28,865
+   * - tile, placed
+     - 32,349
+     - 27,971
+   * - top's own logic, synthesized
+     - 26,031
+     - 26,031
+   * - all, placed tiles and synthesized top
+     - about 155,400
+     - about 137,900
+
+We set ``SIG_W`` = 16, the nearest to 123,000 that the accepted range allows.
+The total is still about 12% over the plan, because the top's own logic is
+about 26,000 cells against the 15,000 planned. Most of it is the two 64x32
+Coulomb scaling multipliers (about 9,200 cells), the Metropolis unit (4,400)
+and the reduction adders (3,200). The top stays under its ceiling of 30,000.
+
 Throughput
 ~~~~~~~~~~
 

@@ -1,0 +1,54 @@
+Mutants of fep_engine
+=====================
+
+The sign-off command's mutant check was run on the RTL with the testbench of
+the Taffeta-FEP verification plan, after the bench first passed, at ``SIG_W`` = 18
+(``signoff run signoff/fep_engine.toml --only mutants``, 652 s on 4 cores).
+CI repeats it at every landing.
+
+First run
+---------
+
+The control draw passed and the draw over all modules did not::
+
+   FAIL  mutants      1 of 2 items passed, 652 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 1 set aside)
+
+Two of the six survivors showed a gap in the bench rather than an error too
+small to see:
+
+- ``fep_tile_input.sv``, bit 3 of ``pair_r2`` stuck at 1. With ordinary
+  ``σ`` the low bits of ``r2`` move ``u`` by far less than the tolerance.
+- ``fep_fp_to_fixed.sv``, ``too_large`` stuck at 0. No window energy reached
+  the negative saturation limit.
+
+The directed energy cases (``tests/cases/single_pairs.hex``) gained a group
+with ``σ`` = 0.01 Å, so that every low bit of ``r2`` changes ``u``, and a
+group with ``4ε`` = 1e10 kT, so that window energies saturate at both limits
+from a finite ``s``. Neither the design nor the tolerance was changed.
+
+Second run
+----------
+
+With those cases the check passed: 26 of 30 caught, 3 proved equivalent,
+and the control draw passed. The survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run sees it
+   * - ``fep_mul_array.sv``, a carry bit of the scaling multiplier
+     - error far below the tolerance of the Taffeta-FEP specification,
+       section Tile arithmetic
+   * - ``fep_newton_step.sv``, ``check_carry_q[22]`` stuck at 0
+     - as above
+   * - ``fep_fp_mul.sv``, ``partial_carry[9]`` stuck at 0 in the squaring
+     - as above
+   * - ``fep_recip_seed.sv``, one bit of a seed entry
+     - the two Newton steps correct a seed error of that size
+   * - ``fep_dispatch.sv``, ``busy_last`` stuck at 0 (control draw)
+     - no run separates it, and it was not followed up
+
+The arithmetic survivors are inside the stated tolerance, so no bench held
+to the specification can catch them. The control survivor is open.

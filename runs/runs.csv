@@ -1,0 +1,4 @@
+run,level,commit,sig_w,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,slvt_pct,record
+tile-synth-3vt,fep_tile,before first commit of the flow,18,synthesis,,,,,,,,,45,tile_place.rst
+tile-place-18,fep_tile,before first commit of the flow,18,detailed placement with repair,0,0,,,,32349,4522,51.4,0.1,tile_place.rst
+tile-place-16,fep_tile,see README,16,detailed placement with repair,0,0,,,,27971,3976,51.4,0.08,tile_place.rst
