@@ -41,23 +41,21 @@ unconnected VSS rail.
      - placed database (µm)
    * - tile side ``T``
      - tile LEF
-     - 120.960
+     - 116.370
    * - channel ``c``
      - at most 10, on track
-     - 9.984
+     - 9.966
    * - die height ``H``
      - ``2T + c``
-     - 251.904
+     - 242.706
    * - die width ``W``
      - ``4H/3``
-     - 335.872
+     - 323.608
    * - spine width ``S``
      - ``W - 2T``
-     - 93.952
+     - 90.868
 
-The figures follow the tile. With the 116.37 µm tile of the Taffeta-FEP
-floorplan note the same rules give ``c`` = 9.966 µm, a die of
-323.608 x 242.706 µm and a spine of 90.868 µm.
+The figures follow the tile whenever its views are written again.
 
 Placement of units
 ------------------
@@ -96,9 +94,9 @@ The banks stand at the ends of the spine, because its middle carries the
 wiring of four tile pin groups into dispatch and the sweep. A bank's read data
 is registered beside it, and its address and write data come from the
 Coulomb read-add-write, the sweep and the drain in the middle of the spine.
-These are the top's worst register paths at placement, with about 100 ps to
-spare. Between the two banks at each end remain 56.5 µm of rows for the
-register port (south) and the clock and scan logic (north).
+These are the top's worst register paths at placement. Between the two banks
+at each end remain 53.4 µm of rows for the register port (south) and the
+clock and scan logic (north).
 
 The west link keeps 35% of the cycle inside. The receiver registers every
 word at the mouth, within a few µm of the pins, and a second register carries
@@ -143,13 +141,13 @@ their segment.
      - 86
      - M5
      - 8.2
-     - 56.5 between the banks
+     - 53.4 between the banks
    * - north, spine
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 45
      - M5
      - 4.2
-     - 56.5 between the banks
+     - 53.4 between the banks
 
 On M4 every other track is 0.096 µm, on M6 0.128 µm and on M5 0.096 µm, so
 the east mouth, the fullest, uses two thirds of its channel.
@@ -173,7 +171,7 @@ layer's pins off track at best.
   chooses its top edge through ``c``. With the platform's tracks half the pins
   (one layer) stay off track. If both levels draw the M6 tracks with a y offset
   of 0.012 µm instead of 0.016 µm, every pin lands on track, at
-  ``c`` = 9.816 µm for ``T`` = 120.96 µm.
+  ``c`` = 9.972 µm for ``T`` = 116.37 µm.
 
 The floorplan script reports the count of pins off track for each tile. Pins
 off track will need off-grid access in detailed routing, which has not been
@@ -223,7 +221,7 @@ Power grid
 
 The tiles block M1 to M6, so the rails and the M5 and M6 straps stop at their
 edges, while M7 to M9 cross the whole die. A macro grid on each tile joins its
-M6 supply pins to the M7 straps above them, about 500 via arrays a tile. The
+M6 supply pins to the M7 straps above them, 451 to 495 via arrays a tile. The
 banks carry their rails on M4 under the M5 straps, and a macro grid adds the
 M4 to M5 vias. Where an M5 strap lies only partly over a bank's edge, pdngen
 leaves that crossing without a via (PDN-0110), and the neighbouring straps
@@ -253,23 +251,22 @@ they are estimates.
    * - figure
      - value
    * - standard cells of the top (taps aside, port and repair buffers in)
-     - 27,226
+     - 26,693
    * - their area
-     - 3,927 µm²
+     - 3,871 µm²
    * - WNS, TNS with ``scan_en`` free, as the flow times it
-     - +18 ps, 0
+     - +8 ps, 0
    * - WNS, TNS with ``scan_en`` at 0, as ``func`` is signed off
-     - +59 ps, 0
-   * - worst register to register
-     - +97 ps, queue read pointer to a bank address
+     - +28 ps, 0
    * - pair link input, ``pair_credit``
-     - +291 ps, +254 ps
+     - +290 ps, +253 ps
    * - east outputs, east ready inputs
-     - +437 ps, +399 ps
+     - +433 ps, +398 ps
    * - global routing overflow
-     - 0, with at most 23% of M3 in use
+     - 0, with at most 22% of M3 in use
 
-The worst path with ``scan_en`` free runs from the ``scan_en`` pin to the scan
-enables of the sweep, and the worst path in ``func`` from ``rst_n`` to the
-reset pin of a tile. Both start at the north pins with half the cycle outside
-and cross the spine through a buffer tree.
+With ``scan_en`` free the worst path runs from the ``scan_en`` pin, which has
+half the cycle outside, through a buffer tree to the scan enables of the
+sweep. In ``func`` the worst path runs from the queue's read pointer to the
+address of a north bank. The Coulomb read-add-write starts at the queue head,
+so its address and write data cross half the spine within one cycle.

@@ -53,6 +53,10 @@ export POST_GLOBAL_PLACE_TCL = $(ENGINE_DIR)/mouths_release.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_DIR)/place.tcl
 export DONT_BUFFER_PORTS     = 1
 export PLACE_DENSITY         = 0.55
+# The spine's logic fills about a fifth of it, and global routing of the
+# placed top finds no overflow. Routability mode only inflated the cells by
+# 30 to 40%, and once diverged (GPL-0305).
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # ROUTING
 # Over the tiles only M7 is free. M8 and M9 carry the supply.
