@@ -92,9 +92,6 @@ In the cycle before edge 3 the queue head is decoded:
 - an ``interval_end`` word stays at the head until its sweep finishes.
 
 The dispatch registers drive the tile input registers with no logic between.
-``DROPPED`` and the interval number are counted in two 16-bit halves, the
-upper half stepping on a flag registered one cycle ahead, because a 32-bit
-incrementer does not fit the cycle in the synthesized netlist.
 
 Coulomb read-add-write
 ----------------------
@@ -153,30 +150,30 @@ cycle R:
      - write zero to ``{frame + 1, k}`` on all four banks
    * - R+3
      - 0
-     - tile answer; tile sums and partials compressed to carry-save pairs;
+     - tile answer, tile sums and partials compressed to carry-save pairs,
        low half of C(k)
    * - R+4
      - 1
-     - high half of C(k); Booth tree of chunk 0
+     - high half of C(k), Booth tree of chunk 0
    * - R+5
      - 2
-     - record C(k) to bank 2; Booth tree of chunk 1; chunk 0 accumulated
+     - record C(k) to bank 2, Booth tree of chunk 1, chunk 0 accumulated
    * - R+6
      - 0
-     - Booth tree of chunk 2; chunk 1 accumulated
+     - Booth tree of chunk 2, chunk 1 accumulated
    * - R+7
      - 1
-     - chunk 2 accumulated; delta bits 25:0
+     - chunk 2 accumulated, delta bits 25:0
    * - R+8
      - 2
-     - totals complete; records to banks 0 and 1, and to bank 3 when no
-       pair ends at k; delta bits 47:26
+     - totals complete, records to banks 0 and 1 (and to bank 3 when no
+       pair ends at k), delta bits 47:26
    * - R+9
      - 0
      - delta bits 63:48
    * - R+10
      - 1
-     - Metropolis input, LFSR advances
+     - Metropolis input and LFSR step
 
 Every bank thus sees a read in slot 0, a zero write in slot 1 and a record
 write in slot 2, which is three accesses per entry and 192 cycles for the
@@ -206,8 +203,8 @@ The tiles and the Metropolis unit cannot be held once an entry has
 started, so the sweep reserves room before it issues an entry whose pair is
 tried:
 
-- a place in the decision output (four words: output register and a
-  three-entry queue), freed when the word leaves on ``dec_*``,
+- a place in the decision output, which holds four words in its output
+  register and three-entry queue, freed when the word leaves on ``dec_*``,
 - a place in the status queue (four entries), freed when the status word
   of that entry is written to bank 3.
 
@@ -290,7 +287,7 @@ Interval-end length
 -------------------
 
 We simulated the top with behavioural models in place of the tile (a pair
-holds its tile busy for 30 cycles), the register port and the Metropolis
+keeps its tile busy for 30 cycles), the register port and the Metropolis
 unit (latency 3), with both east links ready.
 
 .. list-table::
@@ -298,42 +295,61 @@ unit (latency 3), with both east links ready.
 
    * - quantity
      - cycles
-   * - head to sweep start
+   * - ``interval_end`` at the head to sweep start
      - 33
    * - sweep start to the credit on the pin
      - 204 or 207, by the interval's parity
    * - ``interval_end`` at the head to its credit on the pin
      - 240
+   * - credit after its word's arrival without backpressure (8,870 words)
+     - 3 or 4
 
 The first row is three cycles of dispatch settling plus the tile pipeline,
 so the 320-cycle bound holds while a tile drains its last pair within about
-110 cycles. The sweep part grows by one cycle per cycle of Metropolis
-latency.
+110 cycles. Each cycle of Metropolis latency above 3 adds one cycle to the
+sweep. With the real tile and Metropolis unit (latency 6) the testbench of
+the top measures 246 cycles and 1,000 pairs per 1,000 cycles.
 
 Size and timing
 ---------------
 
-These are estimates from OpenROAD-flow-scripts synthesis of the spine alone,
-with the tiles, the register port, the Metropolis unit and the LFSR as black
-boxes, and from static timing of that netlist at the SS corner with RVT
-cells, ideal clocks and no wires. The frame macros have typical-only
-Liberty.
+These figures are estimates. They come from OpenROAD-flow-scripts synthesis
+with the tiles as black boxes and without full-adder extraction, as in the
+engine flow, and from static timing of the netlist at the SS corner with
+ideal clocks and no wires. The frame macros have typical-only Liberty.
 
 .. list-table::
    :header-rows: 1
 
-   * - quantity
-     - value
-   * - standard cells
-     - about 15,500
-   * - flops
-     - about 3,050
-   * - clock gates
-     - 46
+   * - synthesis
+     - spine cells
+     - flops
+     - worst setup slack
+   * - flat, RVT cells only
+     - 17,195
+     - 3,057
+     - -39 ps
+   * - hierarchical, as the engine flow
+     - 18,491
+     - 3,057
+     - met
 
-The synthesis maps three-operand adds and incrementers as ripple chains of
-full and half adders. We therefore keep every carry-propagate add to two
-operands, with a carry-in entered as a low bit on both, and split the
-32-bit counters. The remaining long paths are the Coulomb read-add-write
-into the bank inputs, the 32-bit halves of C(k) and the 22-bit resolution
-step of the scaling. They need LVT cells or a prefix adder from synthesis.
+The spine cells exclude the Metropolis unit (4,507 cells in the
+hierarchical run), the register port (266) and the LFSR (239). The two
+scaling lanes take 8,731 cells and the rest of the reduction 2,654. The
+hierarchical run may pick LVT and SLVT cells freely, so its slack says
+nothing about the SLVT budget.
+
+In the RVT netlist every path meets the clock except the Coulomb
+read-add-write into the bank inputs (-39 ps) and the carry of the low half
+of C(k) (-30 ps). The read-add-write holds a 4:1 select, a 64-bit add and
+the bank input select after the read register, as the specification's
+schedule demands, and it will need LVT cells on that adder once wires are
+added.
+
+With full-adder extraction, which the platform's default synthesis runs,
+three-operand adds and incrementers become ripple chains and the worst
+slack falls to -570 ps. The RTL keeps every carry-propagate add to two
+operands, with a carry-in entered as a low bit on both, and counts
+``DROPPED`` and the interval number in 16-bit halves, which limits the loss
+should that setting come back.

@@ -1,4 +1,4 @@
-// Control and status registers, initialization and the table access bridge to the tiles.
+// Control and status registers, initialization and the table bridge to the tiles.
 module fep_ctrl
   import fep_pkg::*;
 (

@@ -31,7 +31,7 @@ module fep_dispatch
   // COULOMB READ-ADD-WRITE
   output logic              raw_read,        // read bank phase
   output logic [5:0]        raw_read_replica,
-  output logic              raw_write,       // write bank phase + 2
+  output logic [3:0]        raw_write,       // one-hot bank, phase + 2
   output logic [5:0]        raw_write_replica,
   output logic [31:0]       raw_write_c
 );
@@ -50,9 +50,12 @@ module fep_dispatch
   logic [5:0]  stage1_replica;
   logic [31:0] stage1_c;
   logic        stage1_clk;
-  logic        stage2_valid;
   logic        stage2_clk;
   logic        busy_last;
+  logic [15:0] dropped_low;
+  logic [15:0] dropped_high;
+  logic        low_full;                 // dropped_low is all ones
+  logic        count_drop;
   logic        dropped_clk;
 
   // HEAD FIELDS
@@ -127,13 +130,18 @@ module fep_dispatch
     .gated_clk (stage2_clk)
   );
 
+  // The write bank is registered one-hot, so that the wide select in front
+  // of the add and the bank inputs starts from flops. In the cycle after
+  // the read, the pair's bank is phase - 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+      raw_write <= 4'd0;
     end else begin
       stage1_valid <= keep;
-      stage2_valid <= stage1_valid;
+      for (int b = 0; b < TILES; b++) begin
+        raw_write[b] <= stage1_valid && phase == 2'(b + 1);
+      end
     end
   end
 
@@ -147,7 +155,6 @@ module fep_dispatch
     raw_write_c <= stage1_c;
   end
 
-  assign raw_write = stage2_valid;
 
   // IDLE
   // A tile's registered idle flag lags its input register by a cycle, so
@@ -161,22 +168,36 @@ module fep_dispatch
     end
   end
 
-  assign idle = (disp_valid == 4'd0) && !busy_last && !stage1_valid && !stage2_valid;
+  assign idle = (disp_valid == 4'd0) && !busy_last && !stage1_valid && raw_write == 4'd0;
 
   // DROPPED PAIRS
+  // The count runs in two 16-bit halves, and the upper half steps on a flag
+  // that is registered a cycle ahead. Synthesis with full-adder extraction
+  // maps an incrementer as a ripple chain, which 32 bits would not fit in a
+  // cycle.
+  assign count_drop = drop && !(low_full && dropped_high == 16'hFFFF);
+
   fep_clock_gate u_dropped_gate (
     .clk       (clk),
-    .enable    (!rst_n || (drop && dropped != 32'hFFFF_FFFF)),
+    .enable    (!rst_n || count_drop),
     .scan_en   (scan_en),
     .gated_clk (dropped_clk)
   );
 
   always_ff @(posedge dropped_clk) begin
     if (!rst_n) begin
-      dropped <= 32'd0;
+      dropped_low <= 16'd0;
+      dropped_high <= 16'd0;
+      low_full <= 1'b0;
     end else begin
-      dropped <= dropped + 32'd1;
+      dropped_low <= dropped_low + 16'd1;
+      low_full <= (dropped_low == 16'hFFFE);
+      if (low_full) begin
+        dropped_high <= dropped_high + 16'd1;
+      end
     end
   end
+
+  assign dropped = {dropped_high, dropped_low};
 
 endmodule

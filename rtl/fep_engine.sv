@@ -1,4 +1,4 @@
-// Top of the lambda-window free-energy engine: spine logic, frame banks and four tiles.
+// Top level of the free-energy engine with its spine, frame banks and four tiles.
 module fep_engine
   import fep_pkg::*;
 (
@@ -58,7 +58,7 @@ module fep_engine
   logic [3:0]       disp_noup;
   logic             raw_read;
   logic [5:0]       raw_read_replica;
-  logic             raw_write;
+  logic [3:0]       raw_write;
   logic [5:0]       raw_write_replica;
   logic [31:0]      raw_write_c;
 

@@ -12,7 +12,7 @@ module fep_frames
   // COULOMB READ-ADD-WRITE
   input  logic             raw_read,
   input  logic [5:0]       raw_read_replica,
-  input  logic             raw_write,
+  input  logic [3:0]       raw_write,        // one-hot bank
   input  logic [5:0]       raw_write_replica,
   input  logic [31:0]      raw_write_c,
 
@@ -32,7 +32,7 @@ module fep_frames
 );
 
   logic [7:0]       zero_addr;
-  logic [1:0]       raw_write_bank;
+  logic [63:0]      raw_read_data;
   logic [63:0]      raw_sum;
   logic [3:0]       enable;
   logic [3:0]       write;
@@ -54,28 +54,34 @@ module fep_frames
   end
 
   // COULOMB ADD
-  assign raw_write_bank = phase + 2'd2;
-  assign raw_sum = rdata[raw_write_bank] + {{32{raw_write_c[31]}}, raw_write_c};
+  always_comb begin
+    raw_read_data = 64'd0;
+    for (int b = 0; b < FRAMES; b++) begin
+      raw_read_data = raw_read_data | (rdata[b] & {64{raw_write[b]}});
+    end
+  end
+
+  assign raw_sum = raw_read_data + {{32{raw_write_c[31]}}, raw_write_c};
 
   // BANKS
-  // The requesters never meet on a bank: the read-add-write holds bank phase
-  // and phase + 2, the drain takes phase + 1 or waits for the sweep, and the
-  // sweep runs only while no pair is in flight.
+  // The requesters never meet on a bank. The read-add-write holds banks
+  // phase and phase + 2, the drain takes phase + 1 or waits for the sweep,
+  // and the sweep runs only while no pair is in flight. The Coulomb sum is
+  // the last select in front of the macro, as it arrives last.
   for (genvar b = 0; b < FRAMES; b++) begin : g_bank
     always_comb begin
       enable[b] = 1'b0;
       write[b] = 1'b0;
       addr[b] = 8'd0;
-      wdata[b] = 64'd0;
+      wdata[b] = raw_write[b] ? raw_sum : (sweep_enable[b] ? sweep_wdata[b] : 64'd0);
       if (!zero_done) begin
         enable[b] = 1'b1;
         write[b] = 1'b1;
         addr[b] = zero_addr;
-      end else if (raw_write && raw_write_bank == 2'(b)) begin
+      end else if (raw_write[b]) begin
         enable[b] = 1'b1;
         write[b] = 1'b1;
         addr[b] = {frame, raw_write_replica};
-        wdata[b] = raw_sum;
       end else if (raw_read && phase == 2'(b)) begin
         enable[b] = 1'b1;
         addr[b] = {frame, raw_read_replica};
@@ -83,7 +89,6 @@ module fep_frames
         enable[b] = 1'b1;
         write[b] = sweep_write[b];
         addr[b] = sweep_addr[b];
-        wdata[b] = sweep_wdata[b];
       end else if (drain_read && drain_bank == 2'(b)) begin
         enable[b] = 1'b1;
         addr[b] = drain_addr;

@@ -63,14 +63,17 @@ module fep_sweep
   logic [5:0]  entry1_k;
   logic [5:0]  entry2_k;
   logic        entry2_attempt;
+  logic        entry3_valid;
+  logic        entry3_attempt;
   logic [2:0]  dec_reserved;
   logic [2:0]  status_reserved;
   logic [2:0]  multiply;
   logic [2:0]  accumulate;
+  logic [2:0]  delta_step;
   logic        retire;
-  logic        metro_valid;
-  logic        metro_out_valid;
-  logic        metro_out_accept;
+  logic        metropolis_valid;
+  logic        metropolis_out_valid;
+  logic        metropolis_out_accept;
   logic [5:0]  result_k;
   logic [3:0]  status_accept;
   logic [1:0]  status_write_ptr;
@@ -82,6 +85,9 @@ module fep_sweep
   logic [63:0] total_low;
   logic [63:0] total_up;
   logic [63:0] delta;
+  logic [15:0] interval_low;
+  logic [15:0] interval_high;
+  logic        interval_low_full;
   logic        interval_clk;
 
   function automatic logic attempted(input logic [5:0] k, input logic [6:0] n, input logic parity);
@@ -99,7 +105,7 @@ module fep_sweep
                  && !undrained[frame + 2'd1];
 
   assign finish = active && next_k[6] && !red_valid && !entry0_valid && !entry1_valid && !entry2_valid
-                  && status_reserved == 3'd0;
+                  && !entry3_valid && status_reserved == 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,13 +126,22 @@ module fep_sweep
     .gated_clk (interval_clk)
   );
 
+  // Two 16-bit halves, as the DROPPED count, to keep the carry short.
   always_ff @(posedge interval_clk) begin
     if (!rst_n) begin
-      interval <= 32'd0;
+      interval_low <= 16'd0;
+      interval_high <= 16'd0;
+      interval_low_full <= 1'b0;
     end else begin
-      interval <= interval + 32'd1;
+      interval_low <= interval_low + 16'd1;
+      interval_low_full <= (interval_low == 16'hFFFE);
+      if (interval_low_full) begin
+        interval_high <= interval_high + 16'd1;
+      end
     end
   end
+
+  assign interval = {interval_high, interval_low};
 
   // SLOTS
   // Every entry owns a slot of three cycles: read in the first, zero frame
@@ -161,6 +176,8 @@ module fep_sweep
       entry0_valid <= 1'b0;
       entry1_valid <= 1'b0;
       entry2_valid <= 1'b0;
+      entry3_valid <= 1'b0;
+      entry3_attempt <= 1'b0;
       red_valid <= 1'b0;
     end else begin
       red_valid <= issue_next;
@@ -173,6 +190,8 @@ module fep_sweep
         entry0_valid <= red_valid;
         entry1_valid <= entry0_valid;
         entry2_valid <= entry1_valid;
+        entry3_valid <= entry2_valid;
+        entry3_attempt <= entry2_valid && entry2_attempt;
       end
     end
   end
@@ -204,56 +223,75 @@ module fep_sweep
   // REDUCTION
   // With TILE_RED_LATENCY of 4 the tile sums arrive in the first cycle of
   // the next slot, while the partials still sit in the bank read registers.
-  // The chunk steps follow one a cycle, each finishing a cycle later, and
-  // the totals are complete for the third cycle of the slot after.
-  assign multiply[0] = entry1_valid && slot == 2'd1;
-  assign multiply[1] = entry1_valid && slot == 2'd2;
-  assign multiply[2] = entry2_valid && slot == 2'd0;
-  assign accumulate[0] = entry1_valid && slot == 2'd2;
-  assign accumulate[1] = entry2_valid && slot == 2'd0;
-  assign accumulate[2] = entry2_valid && slot == 2'd1;
+  // Relative to the bank read in cycle R:
+  //   R+3      capture, low half of C(k)
+  //   R+4      high half of C(k), Booth tree of chunk 0
+  //   R+5..R+7 Booth trees of chunks 1 and 2, accumulation of chunks 0 to 2
+  //   R+8      totals complete, records written
+  //   R+7..R+9 delta in three chunks, Metropolis input in R+10
+  // The wide selects are registered one cycle ahead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      multiply <= 3'd0;
+      accumulate <= 3'd0;
+      delta_step <= 3'd0;
+    end else begin
+      multiply[0] <= entry1_valid && slot == 2'd0;
+      multiply[1] <= entry1_valid && slot == 2'd1;
+      multiply[2] <= entry1_valid && slot == 2'd2;
+      accumulate[0] <= entry1_valid && slot == 2'd1;
+      accumulate[1] <= entry1_valid && slot == 2'd2;
+      accumulate[2] <= entry2_valid && slot == 2'd0;
+      delta_step[0] <= entry2_valid && slot == 2'd0;
+      delta_step[1] <= entry2_valid && slot == 2'd1;
+      delta_step[2] <= entry2_valid && slot == 2'd2;
+    end
+  end
+
   assign retire = entry2_valid && slot == 2'd2;
 
   fep_reduce u_reduce (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .capture    (red_done),
-    .partial    (rdata),
-    .tile_lower (tile_lower),
-    .tile_upper (tile_upper),
-    .scale_low  (scale_low),
-    .scale_up   (scale_up),
-    .multiply   (multiply),
-    .accumulate (accumulate),
-    .retire     (retire),
-    .force_low  (entry2_k == 6'd0),
-    .force_up   ({1'b0, entry2_k} == n_active - 7'd1),
-    .coulomb    (coulomb),
-    .total_low  (total_low),
-    .total_up   (total_up),
-    .delta      (delta)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .capture      (red_done),
+    .partial      (rdata),
+    .tile_lower   (tile_lower),
+    .tile_upper   (tile_upper),
+    .scale_low    (scale_low),
+    .scale_up     (scale_up),
+    .coulomb_high (entry1_valid && slot == 2'd1),
+    .multiply     (multiply),
+    .accumulate   (accumulate),
+    .close        (retire),
+    .delta_step   (delta_step),
+    .force_low    (entry2_k == 6'd0),
+    .force_up     ({1'b0, entry2_k} == n_active - 7'd1),
+    .coulomb      (coulomb),
+    .total_low    (total_low),
+    .total_up     (total_up),
+    .delta        (delta)
   );
 
   // METROPOLIS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      metro_valid <= 1'b0;
+      metropolis_valid <= 1'b0;
     end else begin
-      metro_valid <= retire && entry2_attempt;
+      metropolis_valid <= entry3_attempt && slot == 2'd0;
     end
   end
 
-  assign lfsr_advance = metro_valid;
+  assign lfsr_advance = metropolis_valid;
 
   fep_metropolis u_metropolis (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .in_valid   (metro_valid),
+    .in_valid   (metropolis_valid),
     .in_delta   (delta),
     .in_lfsr    (lfsr_state),
-    .out_valid  (metro_out_valid),
-    .out_accept (metro_out_accept)
+    .out_valid  (metropolis_out_valid),
+    .out_accept (metropolis_out_accept)
   );
 
   // Results come back in pair order, k = parity, parity + 2, ...
@@ -265,7 +303,7 @@ module fep_sweep
       result_k <= {5'd0, interval[0]};
       status_k <= {5'd0, interval[0]} + 6'd1;
     end else begin
-      if (metro_out_valid) begin
+      if (metropolis_out_valid) begin
         result_k <= result_k + 6'd2;
       end
       if (status_pop) begin
@@ -274,8 +312,8 @@ module fep_sweep
     end
   end
 
-  assign dec_push = metro_out_valid;
-  assign dec_word = {interval[23:0], 1'b0, metro_out_accept, result_k};
+  assign dec_push = metropolis_out_valid;
+  assign dec_word = {interval[23:0], 1'b0, metropolis_out_accept, result_k};
 
   // STATUS QUEUE
   // Status words of tried pairs wait here for a free third cycle on bank 3.
@@ -285,19 +323,19 @@ module fep_sweep
       status_read_ptr <= 2'd0;
       status_count <= 3'd0;
     end else begin
-      if (metro_out_valid) begin
+      if (metropolis_out_valid) begin
         status_write_ptr <= status_write_ptr + 2'd1;
       end
       if (status_pop) begin
         status_read_ptr <= status_read_ptr + 2'd1;
       end
-      status_count <= status_count + 3'(metro_out_valid) - 3'(status_pop);
+      status_count <= status_count + 3'(metropolis_out_valid) - 3'(status_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (metro_out_valid) begin
-      status_accept[status_write_ptr] <= metro_out_accept;
+    if (metropolis_out_valid) begin
+      status_accept[status_write_ptr] <= metropolis_out_accept;
     end
   end
 
