@@ -327,7 +327,8 @@ does a write to a read-only register.
      - ``NREP``
      - rw
      - 64
-     - [6:0] ``N``, the active window count, 2 to 64
+     - [6:0] ``N``, the active window count, 2 to 64. A write of another
+       value in bits [6:0] gets ``reg_err``, and bits [31:7] are ignored.
    * - 0x0003
      - ``DROPPED``
      - ro
@@ -504,8 +505,9 @@ Rules the top keeps:
 - ``disp_valid`` is 1 at most once in any four consecutive cycles.
 - ``red_valid`` may be 1 in any cycle, but only while ``tile_idle`` has been
   1 for a cycle and no ``disp_valid`` has been sent since. ``red_done``
-  follows each request after exactly ``TILE_RED_LATENCY`` cycles (a
-  constant in ``fep_pkg``), in request order. ``red_lower``, ``red_upper``
+  follows each request after exactly ``TILE_RED_LATENCY`` cycles, in
+  request order. The constant in ``fep_pkg`` is fixed at 4, because both the
+  tile's pipeline and the top's sweep schedule are built for it. ``red_lower``, ``red_upper``
   and the scale fields are valid only in the cycle of ``red_done``.
 - ``cfg_valid`` is a one-cycle pulse, sent only while the engine is quiet
   and never while a previous access has not seen ``cfg_done``. The next

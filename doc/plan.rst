@@ -424,6 +424,13 @@ have one entry per replica and cannot be double-buffered, so the stall is
 inherent in the memory sizes. It is backpressure from the engine, and the
 five-cycle credit rule does not apply to it.
 
+The bound is shared out as follows. The last pair leaves the tiles at most
+about 40 cycles after ``interval_end`` reaches the head (dispatch, the tile's
+input and table stages and its 28-cycle window pipeline), the sweep starts
+within a few cycles of that, and the sweep with its pipeline takes 204 to
+207 cycles. The Metropolis unit answers in 6 cycles, and the sweep would
+first slow down above 9. The testbench measures 246 cycles.
+
 Replica records and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -481,8 +488,12 @@ sweep uses. During an interval that is bank ``(phase + 1) mod 4``, so beat
 ``b`` is read in the cycle in which ``phase + 1`` equals ``b`` and the drain
 runs at one beat a cycle. A running, unstalled sweep uses every bank cycle,
 and the drain waits for it. A stalled sweep holds no bank, so the drain goes
-on, and a consumer that waits for ``axis_tlast`` before it takes decisions
-cannot deadlock the engine.
+on, and a consumer that waits for the ``axis_tlast`` of an earlier frame
+before it takes decisions cannot deadlock the engine. A consumer that holds
+the decisions of interval ``i`` until frame ``i`` itself has ended does
+deadlock it once more than four exchanges are attempted, because the records
+of frame ``i`` carry those decisions and the decision output holds four
+words.
 
 After reset the top zeroes all four frames (256 cycles, the four banks in
 parallel), and each tile zeroes both banks, before the first credit is
