@@ -166,7 +166,7 @@ random value.
      - bursts of one to four pairs of replicas 0 and 1, the first entries
        the sweep reads, followed by ``interval_end`` after 0 to 6 idle
        cycles, and the same behind a full queue. Both intervals' totals are
-       checked.
+       checked. The run ends with the quiet probe described below.
      - R4
    * - ``+test=credits``
      - nine ``interval_end`` words sent to the stopped engine after reset,
@@ -210,6 +210,31 @@ random value.
        the acknowledge falling on both sides. Each offset is tried with a
        read and a write, or with the request held and abandoned.
      - R5
+
+Quiet probe
+-----------
+
+``STATUS.quiet`` must not read 1 while a dispatched pair is still in flight.
+A single read cannot show this, because a read takes about 35 ``clk``
+cycles and an early flag may be wrong for one cycle only. The boundary run
+therefore sends 320 lone pairs of replica 0 into an empty, running engine
+and reads ``STATUS`` once per pair, 20 to 31 cycles after the pair was sent
+plus the wait for ``reg_clk``. Replica 0 is chosen because it has no lower
+window, so its last bank write is an upper update with no lower write
+beside it.
+
+For each read the bench counts the ``clk`` edges from the pair's arrival to
+the ``reg_clk`` edge that registers ``reg_req``. The register port's
+synchronizer adds a fixed number of cycles to this count, so equal counts
+sample the engine at equal distances from the arrival, whichever tile took
+the pair. A random wait after each read lets the arrivals drift against
+``reg_clk``, which spreads the counts over about 20 values. Reads in which a
+``clk`` edge lies within 50 ps of that ``reg_clk`` edge are not used.
+
+The run fails when quiet read 1 at some count above the first busy count and
+0 at a larger count, or when the probe never saw both values. A tile whose
+``tile_idle`` rises one cycle early for a single cycle, while the upper
+bank's last update is still in its add stage, fails this check.
 
 Resets against a register access
 --------------------------------
@@ -256,8 +281,9 @@ the reset left behind.
 Results on the RTL
 ------------------
 
-All eleven runs pass on the RTL as first integrated. Together they take
-about 5 s of simulation, and the longest is the workload run at 0.9 s.
+All eleven runs pass on the RTL. Together they take about 8 s of
+simulation, and the longest are the boundary run at 1.2 s and the workload
+run at 1.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +311,48 @@ tolerance, and one inverted bit of the reciprocal seed table, which the two
 Newton steps correct. The control draw leaves one survivor, the register
 ``busy_last`` of the dispatch stuck at 0, which no run tells apart. The
 gate-level runs wait for a synthesized netlist.
+
+Mutants of the tile
+~~~~~~~~~~~~~~~~~~~
+
+The tile's mutant check runs the same bench with mutants in tile 0 only, so
+a mutant counts only when its effect reaches the engine's ports. The quiet
+probe was added for the survivor ``u_upper.add_valid`` stuck at 0 in
+``busy``, which lets ``tile_idle`` rise for one cycle while the last upper
+update is in its add stage. The probe catches it. The other survivors of
+that check cannot be seen at the ports within the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run sees it
+   * - ``fep_tile_tables.sv``, ``access_finish`` stuck at 1 in the enable
+       of ``cfg_rdata``
+     - ``cfg_rdata`` then follows the row registers after a read, but the
+       top takes it only in the cycle of ``cfg_done``, when it holds the
+       same word as in the RTL
+   * - ``fep_bank.sv``, ``write_clear`` inverted in the lower bank's
+       ``busy`` (control draw)
+     - ``tile_idle`` rises a cycle early after a pair of replica ``N - 1``
+       and stays up. The sweep's first read comes later than the pending
+       write, which is forwarded anyway, and the specification gives no
+       cycle for quiet to compare against
+   * - ``fep_leading_zeros.sv``, one input of the first merge inverted in
+       the normalization after ``s*s - s``
+     - it changes the count only when the difference has its leading one
+       at bit 7 of 20 or lower, that is below ``1.5 * 2^-12`` of the larger
+       operand. The error is then at most that value, which is below the
+       tolerance ``2^-12 * (s^2 + s)`` of the window
+   * - ``fep_recip_seed.sv``, ``index[2]`` stuck at 0
+     - the seed error grows to about ``2^-5``, and the two Newton steps
+       bring it below ``2^-18``. The worst share of the bound in the single
+       run falls from 0.17 to 0.13
+   * - ``fep_mul_array.sv``, a carry bit in each Newton step, and
+       ``fep_prefix_adder.sv``, the first carry of the scaling adder
+     - errors of a few units in the last place of a 36-bit product, or in
+       the first step where the second step removes them. The worst share
+       of the bound in the single and workload runs does not change
 
 Running the bench
 -----------------

@@ -160,6 +160,7 @@ module fep_engine_tb;
   int unsigned last_departure = 0;
   int unsigned words_sent = 0;
   int unsigned pairs_sent = 0;
+  int unsigned last_arrival = 0;
 
   // ENGINE STATE AS SEEN FROM OUTSIDE
   bit stop_window = 1;        // the engine may be stopped
@@ -231,6 +232,9 @@ module fep_engine_tb;
   int unsigned request_reg_cycle = 0;
   int unsigned response_reg_cycle = 0;
   event request_raised;
+  int unsigned request_edge_cycle = 0;   // clk edges before the reg_clk edge that registers reg_req
+  realtime request_edge_margin = 0;     // time from the last clk edge to that reg_clk edge
+  realtime last_clk_edge = 0;
   bit background_reads = 0;
 
   // FAILURES
@@ -458,6 +462,7 @@ module fep_engine_tb;
     next_data = item.word;
     flight.word = item.word;
     flight.arrival = cycle + 1;
+    last_arrival = cycle + 1;
     flight.exempt = 0;
     in_flight.push_back(flight);
     idle_cycles = 0;
@@ -613,6 +618,7 @@ module fep_engine_tb;
   // CORE SIDE: EDGE PROCESS
   always @(posedge clk) begin
     cycle++;
+    last_clk_edge = $realtime;
     if (cycle > cycle_limit) begin
       finish_run($sformatf("watchdog: %0d cycles", cycle));
     end
@@ -668,6 +674,10 @@ module fep_engine_tb;
   // REGISTER SIDE: EDGE PROCESS
   always @(posedge reg_clk) begin
     reg_cycle++;
+    if (reg_req === 1'b1 && !previous_req) begin
+      request_edge_cycle = cycle;
+      request_edge_margin = $realtime - last_clk_edge;
+    end
     if (reg_rst_n !== 1'b1) begin
       reg_reset_edges++;
       if (reg_reset_edges >= 2) begin
@@ -1259,6 +1269,58 @@ module fep_engine_tb;
       queue_word(end_word(), gap);
       send_pairs(3);
       settle();
+    end
+
+    quiet_probe(320);
+    queue_word(end_word(), 0);
+    settle();
+  endtask
+
+  // QUIET AFTER A LONE PAIR
+  // Each trial sends one pair of replica 0 into an empty engine and reads
+  // STATUS once, at a random distance from its arrival. Replica 0 has no
+  // lower window, so its last bank write is an upper update with no lower
+  // write beside it. Once quiet has read 1 after the pair, no later sample
+  // of any trial may read 0, because nothing new was sent.
+  task automatic quiet_probe(input int trials);
+    bit seen_quiet [int];
+    bit seen_busy [int];
+    int busy_first;
+    int offset;
+    logic [31:0] data;
+    busy_first = 1 << 30;
+    for (int trial = 0; trial < trials; trial++) begin
+      queue_word(random_pair(0), 0);
+      wait_sent();
+      wait_cycles(20 + random_below(12));
+      read(STATUS, data);
+      offset = int'(request_edge_cycle) - int'(last_arrival);
+
+      // A clk edge within 50 ps of the reg_clk edge leaves the count in doubt.
+      if (request_edge_margin > 0.05 && clk_period - request_edge_margin > 0.05) begin
+        if (data[0]) begin
+          seen_quiet[offset] = 1;
+        end else begin
+          seen_busy[offset] = 1;
+          if (offset < busy_first) begin
+            busy_first = offset;
+          end
+        end
+      end
+
+      // random settling time, so that arrivals drift against reg_clk
+      wait_cycles(60 + random_below(9));
+    end
+
+    foreach (seen_quiet[early]) begin
+      foreach (seen_busy[late]) begin
+        if (early > busy_first && late > early) begin
+          fail($sformatf("STATUS quiet read 1 at %0d cycles after a lone pair and 0 at %0d", early, late));
+        end
+      end
+    end
+    if (seen_busy.num() == 0 || seen_quiet.num() == 0) begin
+      fail("quiet probe never saw the engine both busy and quiet");
     end
   endtask
 
