@@ -52,3 +52,45 @@ and the control draw passed. The survivors are:
 
 The arithmetic survivors are inside the stated tolerance, so no bench held
 to the specification can catch them. The control survivor is open.
+
+Mutants of fep_tile
+===================
+
+The tile is tested where it stands, by the same bench
+(``signoff run signoff/fep_tile.toml --only mutants``, 440 s on 4 cores, at
+``SIG_W`` = 16). The first run caught 23 of 30. A probe of ``STATUS.quiet``
+after lone pairs of replica 0 was added to ``+test=boundary``: quiet must
+never read 1 at one distance from a pair's arrival and 0 at a later one. It
+catches a mutant that raises ``tile_idle`` one cycle early while the upper
+bank's last update is in its add stage. The second run caught 24 of 30
+against the bar of 26, and the control draw passed::
+
+   fail all: 24 of 30 caught (2 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no run sees it
+   * - ``fep_tile_tables.sv``, ``access_finish`` stuck at 1 in the read
+       data enable
+     - ``cfg_rdata`` also loads after writes, but the top takes it only in
+       the cycle of ``cfg_done``, when it holds the right word
+   * - ``fep_leading_zeros.sv``, one merge bit of the normalization after
+       ``s² - s``
+     - changes the result only when the difference has its leading one at
+       bit 7 or lower, by at most 1.5·2⁻¹² of the larger operand, inside the
+       tolerance
+   * - ``fep_recip_seed.sv``, ``index[2]`` stuck at 0
+     - the two Newton steps correct the larger seed error
+   * - ``fep_mul_array.sv`` (two) and ``fep_prefix_adder.sv`` (one), low
+       carry bits
+     - a few units in the last place of a product, or in the first Newton
+       step, which the second removes
+   * - ``fep_bank.sv``, ``write_clear`` inverted in the lower bank's busy
+       term (control draw)
+     - ``tile_idle`` rises one cycle early and stays up; the bank forwarding
+       serves the sweep's later read, so no port shows it
+
+The tile's mutant bar is not met, and it stands in the pending list. The
+design and the draw were left as they are.
