@@ -6,7 +6,7 @@ from every edge. The four macros fill the west side. The window table and the
 type-pair table stand in a column against the west core edge, and the two
 accumulation banks stand against the north and south core edges beside that
 column. Every signal pin sits on the east edge, in the 22 µm next to the
-south-east corner, which is the corner that faces the spine in the top. The
+north-east corner, which is the corner that faces the spine in the top. The
 logic runs from the pins westward past the tables into the window datapath and
 ends at the banks. The tile routes on M1 to M6 and brings its supply out as M6
 straps.
@@ -109,11 +109,12 @@ no sliver of rows is left between a macro and the edge.
 Pins
 ----
 
-All 338 signal pins, the clock included, sit on the east edge between 2 µm and
-24 µm above the south-east corner. The region holds them only on both
-layers, and the placer put 200 on M4 and 138 on M6 at two tracks' spacing. Each
-interface is kept together, with its buses in bit order, in this order from
-the corner:
+All 338 signal pins, the clock included, sit on the east edge in the 22 µm
+that end 2 µm below the north-east corner. The floorplan places them one by
+one on every other track of M4 and M6, taking the highest free slot of either
+layer, so the bits stay in order down the edge. This puts 193 pins on M4 and
+145 on M6 between 95.9 µm and 114.3 µm. Each interface is kept together, with its
+buses in bit order, in this order from the corner:
 
 - dispatch (``disp_*``),
 - sweep requests (``red_valid``, ``red_addr``),
@@ -122,8 +123,63 @@ the corner:
 - table access in (``cfg_*`` inputs) and out (``cfg_done``, ``cfg_rdata``),
 - clock, reset, status and scan.
 
-The pins are placed after a first global placement, so that the order inside
-each group follows the cells.
+The IO placer was dropped for this edge. With the region at the north end it
+could not fit the groups into its sections (PPL-0086), at any length from
+22 µm to 26 µm.
+
+Tracks
+------
+
+Tile and top draw their tracks from one shared file, which takes the
+platform's grid and moves the M6 tracks to a y offset of 0.012 µm, the same
+as M4. With the platform's 0.016 µm a tile that is mirrored in y has either
+its M4 or its M6 pins off the top's tracks wherever it stands. With the shared
+offset the top finds a channel at which the mirrored row has every pin on
+track (see Taffeta-FEP top floorplan note, section Tile pins and tracks). This
+is why the pins sit at the north end. The row whose top edge the top can
+choose is then the mirrored one.
+
+Scan chains
+-----------
+
+Every flop is an ``SDFHx1`` from the floorplan on, with ``SE`` on
+``scan_en``. After global placement the flow stitches four chains from
+``scan_in[c]`` to ``scan_out[c]``:
+
+- the flops are sorted by height and cut into four bands of equal count, chain
+  0 at the north,
+- inside a band the chain snakes west and east through an even number of
+  strips about four rows high, so that it starts and ends at the east edge,
+- each flop's ``SI`` takes the ``QN`` of the flop before it, and
+  ``scan_out[c]`` takes the ``QN`` of the last flop.
+
+The scan flop has only ``QN``, so the data are inverted at every flop. The
+RTL's tie cells on ``scan_out`` are removed. The script keeps a
+synchronizer's first stage from ending a chain. The tile has none, and the
+run reports 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - link length at global placement (µm)
+   * - 0
+     - 940
+     - 2,089
+   * - 1
+     - 941
+     - 1,408
+   * - 2
+     - 940
+     - 1,217
+   * - 3
+     - 941
+     - 2,216
+
+The link length is the Manhattan sum from the ``scan_in`` pin to the last
+flop. ``make check-floorplan`` traces every chain from its ``scan_in`` and
+finds all 3,762 flops on them.
 
 Power grid
 ----------
@@ -227,33 +283,39 @@ Figures are from global and detailed placement of the full tile with timing
 repair, at the slow corner with estimated wires and ideal clocks. They rest on
 the macros' typical Liberty, derated by 10%, so they are estimates.
 
+The table compares the run before the chains were stitched, with the pins at
+the south-east corner, to the current run at ``SIG_W`` = 16.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - synthesis
-     - placement
-   * - standard cells
-     - 33,066
-     - 32,349
+     - unstitched, pins south
+     - stitched, pins north
+   * - standard cells (taps aside)
+     - 27,971
+     - 28,003
    * - standard-cell area (µm²)
-     - 4,587 (as scan flops)
-     - 4,522
+     - 3,976
+     - 3,981
    * - utilization
-     -
+     - 51.4%
      - 51.4%
    * - SLVT cells
-     - 0
-     - 46 (0.1%)
+     - 0.08%
+     - 31 (0.1%)
    * - WNS, TNS at the slow corner
-     -
      - 0, 0
-   * - worst slack, register to register
+     - 0, 0
+   * - worst slack to a functional output
+     - +290 ps
+     - +208 ps (``red_lower[7]``)
+   * - worst slack to ``scan_out``
      -
-     - +310 ps
-   * - worst slack, register to output
-     -
-     - +266 ps
+     - +136 ps (``scan_out[3]``)
+
+The last flop of chain 3 lies at the east end of the south band, about 90 µm
+from its pin, and sets the worst output slack.
 
 Synthesis maps to LVT and RVT only. With all three thresholds, ABC gave 45%
 SLVT cells against the cap of 35%, and the repairs of the later stages now take

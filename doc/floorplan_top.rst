@@ -26,8 +26,9 @@ For a tile of side ``T`` and a channel of height ``c`` the die is
 - with a spine ``S = W - 2T = (2T + 4c)/3`` wide.
 
 The specification allows a channel of at most 10 µm. We take the widest
-channel up to 10 µm that puts the pins of the mirrored row of tiles on their
-tracks (see Tile pins and tracks), so ``c`` lies within 0.2 µm of 10 µm. The
+channel up to 10 µm that puts every pin of the mirrored row of tiles on its
+track (see Tile pins and tracks), and the floorplan stops if there is none
+within 0.2 µm of 10 µm. The
 tiles touch the die edges, and the core starts one row above the die's south
 edge and ends one row below its north edge. A rail on the die edge itself
 loses all its vias (PDN-0195), and the cells of that row would hang on an
@@ -44,16 +45,16 @@ unconnected VSS rail.
      - 116.370
    * - channel ``c``
      - at most 10, on track
-     - 9.966
+     - 9.972
    * - die height ``H``
      - ``2T + c``
-     - 242.706
+     - 242.712
    * - die width ``W``
      - ``4H/3``
-     - 323.608
+     - 323.616
    * - spine width ``S``
      - ``W - 2T``
-     - 90.868
+     - 90.876
 
 The figures follow the tile whenever its views are written again.
 
@@ -87,8 +88,8 @@ Placement of units
 The tile's pins lie on one edge near one corner. The script finds that corner
 from the pins' mean position and mirrors each tile so that the corner lands
 next to the spine and the channel. The tile of this database has its pins on
-the east edge near the south corner, so the lower tiles are MX (west) and R180
-(east), and the upper tiles R0 and MY.
+the east edge near the north corner, so the lower tiles are R0 (west) and MY
+(east), and the upper tiles MX and R180.
 
 The banks stand at the ends of the spine, because its middle carries the
 wiring of four tile pin groups into dispatch and the sweep. A bank's read data
@@ -156,26 +157,23 @@ Tile pins and tracks
 --------------------
 
 M4 and M6 allow wires only on their tracks (RIGHTWAYONGRIDONLY), and so a
-tile pin must land on a track of the top. A tile that is not mirrored in y
-keeps its pins on the top's tracks wherever it stands on the 0.192 µm grid,
-since both levels use the platform's track offsets. A mirrored tile whose top
-edge is at ``y`` has its M4 pins on track only if ``y ≡ 0.024 µm`` modulo
-0.048 µm, and its M6 pins only if ``y ≡ 0.032 µm`` modulo 0.064 µm. The two
-conditions never hold together. The row that is mirrored therefore has one
-layer's pins off track at best.
+tile pin must land on a track of the top. Both levels draw their tracks from
+one shared file. It keeps the platform's grid but starts the M6 tracks at
+0.012 µm, as M4, instead of 0.016 µm. A tile that is not mirrored in y then
+keeps its pins on the top's tracks wherever it stands on the 0.192 µm grid.
+A tile that is mirrored in y, with its top edge at ``y``, has all its M4 and
+M6 pins on track when ``y ≡ 0.024 µm`` modulo 0.192 µm. With the platform's
+M6 offset the conditions for the two layers never hold together.
 
-- With the pin corner at the south, the lower row is mirrored and its top
-  edge is ``T``, which the top cannot move. In the placed database every one
-  of the 338 pins of each lower tile is off track.
-- With the pin corner at the north, the upper row is mirrored and the top
-  chooses its top edge through ``c``. With the platform's tracks half the pins
-  (one layer) stay off track. If both levels draw the M6 tracks with a y offset
-  of 0.012 µm instead of 0.016 µm, every pin lands on track, at
-  ``c`` = 9.972 µm for ``T`` = 116.37 µm.
+The tile's pins sit at the north end of its east edge, so the lower row is not
+mirrored and the upper row is. The top edge of the upper row is the die's
+north edge ``2T + c``, which the channel sets. At ``T`` = 116.37 µm the
+channel of 9.972 µm puts it on track.
 
-The floorplan script reports the count of pins off track for each tile. Pins
-off track will need off-grid access in detailed routing, which has not been
-tried.
+The floorplan stops when the upper row cannot be put on track within 0.2 µm
+of the 10 µm channel, and again when any tile pin is off track after the tiles
+are placed. In the placed database all 338 pins of each of the four tiles are
+on track.
 
 Power grid
 ----------
@@ -245,28 +243,48 @@ estimated wires and ideal clocks. They rest on the tile's timing models from
 its placed database and on the banks' typical Liberty, derated by 10%, so
 they are estimates.
 
+The table compares the run with the tile's pins at the south, before the
+chains were stitched, to the current run with the pins at the north and the
+chains stitched.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - pins south
+     - pins north
    * - standard cells of the top (taps aside, port and repair buffers in)
      - 26,693
+     - 26,674
    * - their area
      - 3,871 µm²
+     - 3,872 µm²
    * - WNS, TNS with ``scan_en`` free, as the flow times it
      - +8 ps, 0
-   * - WNS, TNS with ``scan_en`` at 0, as ``func`` is signed off
+     - -13.8 ps, -591 ps
+   * - worst slack, TNS with ``scan_en`` at 0, as ``func`` is signed off
      - +28 ps, 0
+     - +50.5 ps, 0
    * - pair link input, ``pair_credit``
      - +290 ps, +253 ps
+     - +291 ps, +251 ps
    * - east outputs, east ready inputs
      - +433 ps, +398 ps
+     - +426 ps, +397 ps
    * - global routing overflow
      - 0, with at most 22% of M3 in use
+     - not run
 
-With ``scan_en`` free the worst path runs from the ``scan_en`` pin, which has
+With ``scan_en`` free the worst paths run from the ``scan_en`` pin, which has
 half the cycle outside, through a buffer tree to the scan enables of the
-sweep. In ``func`` the worst path runs from the queue's read pointer to the
-address of a north bank. The Coulomb read-add-write starts at the queue head,
-so its address and write data cross half the spine within one cycle.
+sweep. In the current run 71 of these endpoints miss by up to 13.8 ps. The
+placement step has no timing repair, so they are left to the repair after the
+clock tree. They do not exist in ``func``, where ``scan_en`` is 0, and in
+``shift`` the clock runs at 100 MHz.
+
+In ``func`` the worst path now runs from ``rst_n`` to the reset pin of a
+tile (+50.5 ps). The tile's reset pin moved to the north end of its edge, on
+the side of the channel.
+
+We save the placed top as ``build/fep_engine/fep_engine_place.png`` with
+``make engine-image``.

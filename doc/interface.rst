@@ -169,10 +169,12 @@ Scan chains
 
 ``scan_in[4t+c]`` and ``scan_out[4t+c]`` are chain ``c`` of tile ``t`` (0 to
 15). Bits 16 to 19 are the top's own ``clk`` chains and bit 20 its
-``reg_clk`` chain. Every flop is on one chain, and the chains invert because
-ASAP7's scan flop has only an inverted output. In the RTL the scan outputs
-of the top's own chains are tied to 0, and the chains are stitched in the
-layout.
+``reg_clk`` chain. Every flop is on one chain. ASAP7's scan flop has only an
+inverted output, so each flop's scan input takes the inverted output of the
+flop before it, and ``scan_out`` is the inverted output of the chain's last
+flop: a bit shifted through ``k`` flops arrives inverted ``k`` times. Each
+tile chain holds 940 or 941 flops. In the RTL the scan outputs are tied to
+0, and the chains are stitched in the layout after global placement.
 
 Pair link
 ---------

@@ -9,7 +9,7 @@ ENGINE_LOGS = $(ENGINE_WORK)/logs/asap7/fep_engine/base
 ENGINE_RTL = $(sort $(wildcard rtl/*.sv macros/*.sv))
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) \
-  WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(TILE_VIEWS)
+  WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(TILE_VIEWS) MAKE_TRACKS=$(TRACKS)
 
 # Runs ORFS steps of the top and records the time they took.
 define engine_stage
@@ -19,7 +19,7 @@ define engine_stage
 	echo "fep_engine $(1): $$(( $$(date +%s) - start )) s" | tee $(ENGINE_LOGS)/$(1).time
 endef
 
-.PHONY: tile-abstract engine-synth engine-floorplan engine-place
+.PHONY: tile-abstract engine-synth engine-floorplan engine-place engine-image
 
 # TILE VIEWS
 # The views come from the tile's clock tree database once there is one, and
@@ -27,7 +27,7 @@ endef
 # tile flow's, so this file is read after flow.mk.
 TILE_VIEWS ?= build/views
 TILE_VIEW_DB ?= $(firstword $(wildcard $(TILE_RESULTS)/4_cts.odb) $(TILE_RESULTS)/3_place.odb)
-TILE_VIEW_FILES = $(TILE_VIEWS)/fep_tile.lef $(TILE_VIEWS)/fep_tile_slow.lib $(TILE_VIEWS)/fep_tile_fast.lib
+TILE_VIEW_FILES = $(TILE_VIEWS)/fep_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/fep_tile_$(corner).lib)
 
 tile-abstract: $(TILE_VIEW_FILES)
 
@@ -39,7 +39,7 @@ $(TILE_RESULTS)/3_place.odb:
 $(TILE_VIEW_FILES) &: $(TILE_VIEW_DB) constraints/fep_tile_func.sdc flow/fep_engine/tile_views.tcl
 	@mkdir -p $(TILE_VIEWS)
 	sed '/set_driving_cell/d' constraints/fep_tile_func.sdc > $(TILE_VIEWS)/fep_tile_views.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(TILE_ORFS) CORNERS=$$corner LOG_DIR=$(TILE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
 	    FEP_VIEWS=$(TILE_VIEWS) FEP_TILE_DB=$(TILE_VIEW_DB) FEP_VIEW_SDC=$(TILE_VIEWS)/fep_tile_views.sdc \
 	    RUN_SCRIPT=flow/fep_engine/tile_views.tcl run >/dev/null || exit 1; \
@@ -55,7 +55,7 @@ $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RTL) constraints/fep_engine_func.sdc $(E
 # FLOORPLAN
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 
-$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb flow/common/scan_swap.tcl \
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb flow/common/scan_swap.tcl $(TRACKS) \
     $(addprefix flow/fep_engine/,geometry.tcl outline.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl)
 	$(call engine_stage,2_floorplan,do-floorplan,$(TILE_DONT_USE))
 
@@ -65,3 +65,7 @@ engine-place: $(ENGINE_RESULTS)/3_place.odb
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb \
     flow/fep_engine/mouths.tcl flow/fep_engine/mouths_release.tcl flow/fep_engine/place.tcl
 	$(call engine_stage,3_place,do-place,$(TILE_DONT_USE))
+
+engine-image: $(ENGINE_RESULTS)/3_place.odb
+	IMAGE_DB=$< IMAGE_FILE=$(ENGINE_WORK)/fep_engine_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/layout_image.tcl

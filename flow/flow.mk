@@ -16,8 +16,12 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # stages take SLVT only where a path needs it.
 TILE_SYNTH_DONT_USE = $(TILE_DONT_USE) *_ASAP7_75t_SL
 
+# The platform sets MAKE_TRACKS with '=' as well. Tile and top share one track
+# grid, so it goes on the command line of both.
+TRACKS = flow/common/tracks.tcl
+
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
-  WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) MAKE_TRACKS=$(TRACKS)
 
 TILE_COMMON = constraints/fep_tile_func.sdc flow/common/checks.tcl
 
@@ -47,11 +51,11 @@ tile-synth:
 	$(call tile_stage,1_synth,$(TILE_COMMON) $(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil flow/fep_tile/synth.tcl,do-yosys do-1_synth,FLOORPLAN,$(TILE_SYNTH_DONT_USE))
 
 tile-floorplan: tile-synth
-	$(call tile_stage,2_floorplan,$(TILE_COMMON) $(TILE_RESULTS)/1_synth.hash flow/common/scan_swap.tcl \
+	$(call tile_stage,2_floorplan,$(TILE_COMMON) $(TILE_RESULTS)/1_synth.hash flow/common/scan_swap.tcl $(TRACKS) \
 	  $(wildcard flow/fep_tile/pins.tcl flow/fep_tile/floorplan.tcl flow/fep_tile/macros.tcl flow/fep_tile/pdn*.tcl),do-floorplan,PLACEMENT,$(TILE_DONT_USE))
 
 tile-place: tile-floorplan
-	$(call tile_stage,3_place,$(TILE_COMMON) $(TILE_RESULTS)/2_floorplan.hash flow/fep_tile/place.tcl,do-place,CLOCK TREE,$(TILE_DONT_USE))
+	$(call tile_stage,3_place,$(TILE_COMMON) $(TILE_RESULTS)/2_floorplan.hash flow/common/scan_stitch.tcl flow/fep_tile/place.tcl,do-place,CLOCK TREE,$(TILE_DONT_USE))
 
 # The picture is drawn without a display, on Qt's offscreen platform.
 tile-image: tile-place

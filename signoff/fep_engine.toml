@@ -30,7 +30,7 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fep_tile"
 lef = "build/views/fep_tile.lef"
 gds = "build/views/fep_tile.gds"
-lib = { slow = "build/views/fep_tile_slow.lib", fast = "build/views/fep_tile_fast.lib" }
+lib = { slow = "build/views/fep_tile_slow.lib", fast = "build/views/fep_tile_fast.lib", typical = "build/views/fep_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -20,6 +20,9 @@ foreach inst $tiles right {0 1 0 1} top {0 0 1 1} {
   $inst setPlacementStatus FIRM
   set misses [off_track_pins $inst]
   puts "[$inst getName] [$inst getOrient] at [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]], $misses pins off track"
+  if {$misses > 0} {
+    error "[$inst getName] has $misses pins off the M4 and M6 tracks"
+  }
 }
 
 # FRAME BANKS

@@ -18,7 +18,7 @@ source $::env(MAKE_TRACKS)
 # CHANNEL HEIGHT
 # The upper tiles are mirror images of the lower ones, and a mirrored M4 or M6
 # pin lands on a track only for some die heights. We take the widest channel
-# up to 10 um that puts the most pins of the upper row on track.
+# up to 10 um that puts every pin of the upper row on track.
 set probe [lindex [instances_of fep_tile] 0]
 $probe setOrient [tile_orient 1 0]
 set channel $channel_limit
@@ -36,7 +36,7 @@ for {set trial_channel $channel_limit} {$trial_channel > $channel_limit - 200} {
 }
 $probe setPlacementStatus NONE
 if {$fewest > 0} {
-  utl::warn FLW 501 "$fewest pins of each upper tile stay off track"
+  utl::error FLW 501 "$fewest pins of each upper tile stay off track"
 }
 
 # OUTLINE

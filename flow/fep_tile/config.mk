@@ -44,7 +44,7 @@ export POST_SYNTH_TCL = flow/fep_tile/synth.tcl
 # grids. The core sits four rows in from the die edge.
 export DIE_AREA = 0 0 116.37 116.37
 export CORE_AREA = 1.08 1.08 115.29 115.29
-export IO_CONSTRAINTS = flow/fep_tile/pins.tcl
+export FOOTPRINT_TCL = flow/fep_tile/pins.tcl
 export POST_FLOORPLAN_TCL = flow/fep_tile/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/fep_tile/macros.tcl
 export PDN_TCL = flow/fep_tile/pdn.tcl
@@ -55,10 +55,11 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # PLACEMENT
-# The pins are placed after a first global placement, within the region and
-# groups that the floorplan gave them.
-export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/fep_tile/place.tcl
 export FEP_PLACE_SETUP_MARGIN = 25
+
+# VIEWS
+# Sign-off of the top reads a typical view of the tile too.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_MACRO_LIBS)
