@@ -699,8 +699,8 @@ Size
 ~~~~
 
 ``SIG_W`` is chosen within 16 to 20 to come nearest 123,000 placed cells in
-all (four tiles and the top's own logic). The first synthesis counted, with
-buffers and ties included:
+all (four tiles and the top's own logic). Counts include buffers and ties,
+and leave out taps:
 
 .. list-table::
    :header-rows: 1
@@ -713,19 +713,23 @@ buffers and ties included:
      - 28,865
    * - tile, placed
      - 32,349
-     - 27,971
+     - 28,003
    * - top's own logic, synthesized
-     - 26,031
-     - 26,031
-   * - all, placed tiles and synthesized top
-     - about 155,400
-     - about 137,900
+     - 25,800
+     - 25,800
+   * - top's own logic, placed
+     -
+     - 26,674
+   * - all, placed
+     - about 156,000
+     - 138,686
 
 We set ``SIG_W`` = 16, the nearest to 123,000 that the accepted range allows.
-The total is still about 12% over the plan, because the top's own logic is
-about 26,000 cells against the 15,000 planned. Most of it is the two 64x32
-Coulomb scaling multipliers (about 9,200 cells), the Metropolis unit (4,400)
-and the reduction adders (3,200). The top stays under its ceiling of 30,000.
+The total is still 13% over the plan, because the top's own logic is about
+26,000 cells against the 15,000 planned. Most of it is the two 64x32 Coulomb
+scaling lanes (about 9,200 cells), the Metropolis unit (4,400) and the
+reduction adders (3,200). Each level stays under its ceiling (54,000 and
+30,000).
 
 Throughput
 ~~~~~~~~~~
