@@ -1,7 +1,7 @@
 run,level,commit,sig_w,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,slvt_pct,record
 tile-synth-3vt,fep_tile,before first commit of the flow,18,synthesis,,,,,,,,,45,tile_place.rst
 tile-place-18,fep_tile,before first commit of the flow,18,detailed placement with repair,0,0,,,,32349,4522,51.4,0.1,tile_place.rst
-tile-place-16,fep_tile,see README,16,detailed placement with repair,0,0,,,,27971,3976,51.4,0.08,tile_place.rst
-tile-place-16-stitched,fep_tile,see README,16,detailed placement with repair and scan chains,0,0,,,,28003,,51.4,0.08,tile_place.rst
+tile-place-16,fep_tile,ed8dde3,16,detailed placement with repair,0,0,,,,27971,3976,51.4,0.08,tile_place.rst
+tile-place-16-stitched,fep_tile,9e8bd03,16,detailed placement with repair and scan chains,0,0,,,,28003,,51.4,0.08,tile_place.rst
 top-place-pins-south,fep_engine,before the tile pins moved,16,detailed placement,8,0,,0,,26693,3871,,,top_place.rst
-top-place-pins-north,fep_engine,see README,16,detailed placement,-13.8 (scan_en free) / +50.5 (func),-591 / 0,,not run,,26674,3872,,0.03,top_place.rst
+top-place-pins-north,fep_engine,9e8bd03,16,detailed placement,-13.8 (scan_en free) / +50.5 (func),-591 / 0,,not run,,26674,3872,,0.03,top_place.rst

@@ -10,10 +10,12 @@ rule, and streams the interval sums for Bennett analysis. It is built in
 ASAP7 at 850 MHz as two levels: the tile `fep_tile`, hardened and placed four
 times, and the top `fep_engine`.
 
-<img src="doc/images/fep_tile_place.png" width="240" alt="fep_tile after placement">
+<img src="doc/images/fep_engine_place.png" width="320" alt="fep_engine after placement">
 
-`fep_tile` after placement at `SIG_W` = 16 (tables in the west column,
-banks on the north and south edges, pins at the south end of the east edge).
+`fep_engine` after placement: four `fep_tile` instances mirrored around the
+spine, the frame SRAMs at the spine's north and south ends, the pair link at
+the west mouth of the channel and the east links at its east mouth. The
+placed tile is in [doc/images/fep_tile_place.png](doc/images/fep_tile_place.png).
 
 **Not signed off.** The design has been taken through placement only. No
 level has a clock tree, routed database or GDS yet, and `signoff` has not
@@ -21,24 +23,27 @@ been run in full at any level.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this README's last edit, runs named in
-[runs/](runs/runs.csv). Placement figures are at the slow corner with ideal
-clocks and placement parasitics, and the SRAM Liberty is typical only, so
-they are estimates.
+Figures come from the runs named in [runs/](runs/runs.csv), made on the RTL
+and flow of commit `9e8bd03`. Placement figures are at the slow corner with
+ideal clocks and estimated wires, on typical-only SRAM Liberty, so they are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 999 pairs per 1,000 cycles | 1000 | testbench `+test=workload` through `make function` |
+| throughput | at least 999 pairs per 1,000 cycles | 1000 | testbench `+test=workload` (`make function`) |
 | interval end | at most 320 cycles | 246 | testbench `+test=workload` |
 | credit latency outside backpressure | at most 5 cycles | 5 | testbench, every word |
-| bench, mutants | all runs pass, 85% and 70% of mutants | pass (26 of 30, control passes) | `make function`, see [runs/mutants.rst](runs/mutants.rst) |
-| tile setup at placement | WNS no worse than -59 ps (5% of 1.176 ns) | 0 ps after repair, -10.6 ps before | tile-place-16, [runs/tile_place.rst](runs/tile_place.rst) |
-| tile utilization | 54%, square | 51.4% at placement (54.2% planned once complete), 116.37 µm square | tile-place-16 |
-| SLVT share | at most 35% of cells | 0.08% (tile) | tile-place-16 |
-| cells in all | nearest 123,000 with `SIG_W` in 16 to 20 | about 138,000 at `SIG_W` = 16 | see the specification, section Size |
-| top setup at placement | WNS no worse than -59 ps | open | not yet run on the final tile views |
-| hold, transition, IR drop, DRC, LVS | see signoff/*.limits.toml | not run | |
-| ECO for the second stepping | see the statement of work | not started | |
+| bench | every run passes at both levels | pass (11 runs, about 8 s) | `make function`, `make function-tile` |
+| mutants, fep_engine | 26 of 30 and 14 of 20 in control | pass | `make function`, [runs/mutants.rst](runs/mutants.rst) |
+| mutants, fep_tile | as above | **24 of 30**, control passes | `make function-tile`, open |
+| tile setup at placement | WNS no worse than -59 ps | 0 ps after repair | tile-place-16-stitched, [runs/tile_place.rst](runs/tile_place.rst) |
+| top setup at placement | WNS no worse than -59 ps | +50.5 ps in `func`, -13.8 ps with `scan_en` free | top-place-pins-north, [runs/top_place.rst](runs/top_place.rst) |
+| tile outline | square, 54% | 116.37 µm square, 51.4% at placement, 54.2% planned when complete | tile-place-16-stitched |
+| top outline | 4:3, channel at most 10 µm | 323.616 x 242.712 µm, channel 9.972 µm | top-place-pins-north |
+| SLVT share | at most 35% of cells | 0.08% (tile), 0.03% (top) | both placement runs |
+| cells in all | nearest 123,000 with `SIG_W` 16 to 20 | **138,686** placed at `SIG_W` = 16 | specification, section Size |
+| hold, transition, IR drop, DRC, LVS | the limits in signoff/ | not run | |
+| ECO for the second stepping | statement of work | not started | |
 
 ## What is closed and what is open
 
@@ -51,17 +56,18 @@ Closed:
 - Reference model and self-checking testbench in [tb/](tb/), eleven runs,
   described in [doc/verification.rst](doc/verification.rst).
 - Constraints of both levels and modes in [constraints/](constraints/).
-- `fep_tile` through synthesis, floorplan, power grid and placement with
-  timing repair.
+- `fep_tile` through synthesis, floorplan, power grid, placement with
+  timing repair and scan stitching, and `fep_engine` through placement on
+  the tile's views.
 
 Open, listed in [signoff/pending](signoff/pending):
 
-- the top's placement on the final tile views and its timing,
-- scan stitching, clock trees, hold repair, routing, GDS and the hand-off
+- the top's own scan chains, clock trees, hold repair, routing, GDS and the hand-off
   views at both levels,
 - full sign-off runs, coverage, gate-level simulation, the scan shift
   simulation, the four-state reset simulation and flat timing,
-- the cell total, which stays about 12% over the plan (the top's own logic),
+- the cell total, 13% over the plan at the narrowest accepted `SIG_W` (the top's own logic),
+- the tile's mutant bar (five survivors inside the specified tolerance or masked by the top),
 - the ECO.
 
 ## Using it
