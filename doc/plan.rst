@@ -684,7 +684,10 @@ Budgets
   outside, 5.97 ns inside. Clock, reset and scan ports: 50%.
 - Tile boundary: the dispatch register in the spine reaches the tile's input
   register in one cycle. The tile's own port budgets are derived from the
-  top's placement and kept in the tile's configuration.
+  top's placement in the Taffeta-FEP floorplan note and kept in the tile's
+  configuration: 600 ps outside for the ``disp_``, ``red_`` and ``cfg_``
+  ports and ``tile_idle``, and 800 ps for ``rst_n`` and the ``scan_`` ports,
+  which reach the tiles unregistered from the top's north pins.
 - SRAM access: 218 ps clock to output plus 10% derate. Read data is
   registered beside the macro.
 - Static IR drop: 2.0% for the top (bumps to the tile pins and the spine's
