@@ -57,8 +57,8 @@ check-floorplan-fault: tile-place
 .PHONY: ci ci-flow
 
 ci-flow: tile-place
-	$(MAKE) early-tile check-floorplan check-floorplan-fault
-	$(MAKE) early-engine
+	$(MAKE) -j 1 early-tile check-floorplan check-floorplan-fault
+	$(MAKE) -j 1 early-engine
 
 ci:
 	$(MAKE) -j 3 --output-sync=target function function-tile ci-flow

@@ -8,7 +8,9 @@ ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/fep_engine/base
 ENGINE_LOGS = $(ENGINE_WORK)/logs/asap7/fep_engine/base
 ENGINE_RTL = $(sort $(wildcard rtl/*.sv macros/*.sv))
 
-ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) \
+# ORFS runs the goals of one call in order only without a job server, so a
+# parallel caller must not lend it jobs.
+ENGINE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) \
   WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(TILE_VIEWS) MAKE_TRACKS=$(TRACKS)
 
 # Runs ORFS steps of the top and records the time they took.

@@ -20,7 +20,9 @@ TILE_SYNTH_DONT_USE = $(TILE_DONT_USE) *_ASAP7_75t_SL
 # grid, so it goes on the command line of both.
 TRACKS = flow/common/tracks.tcl
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+# ORFS runs the goals of one call in order only without a job server, so a
+# parallel caller must not lend it jobs.
+TILE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) MAKE_TRACKS=$(TRACKS)
 
 TILE_COMMON = constraints/fep_tile_func.sdc flow/common/checks.tcl
