@@ -53,6 +53,20 @@ check-floorplan-fault: tile-place
 	  grep -E "^FAIL" build/check/fault.log; echo "floorplan check failed on the faulty database, as it must"; \
 	fi
 
+# RESET IN FOUR STATES
+.PHONY: reset-x reset-x-fault
+
+reset-x:
+	bash scripts/reset_x.sh
+
+# Without reset the check must fail.
+reset-x-fault:
+	@if bash scripts/reset_x.sh +skip_reset > /dev/null; then \
+	  echo "reset check passed without reset"; exit 1; \
+	else \
+	  echo "reset check failed without reset, as it must"; \
+	fi
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-flow
 
@@ -61,6 +75,7 @@ ci-flow: tile-place
 	$(MAKE) -j 1 early-engine
 
 ci:
+	$(MAKE) -j 1 reset-x reset-x-fault
 	$(MAKE) -j 3 --output-sync=target function function-tile ci-flow
 
 .PHONY: help
@@ -71,3 +86,4 @@ help:
 	@echo "make tile-place        fep_tile through placement"
 	@echo "make engine-place      fep_engine through placement, on the tile's views"
 	@echo "make check-floorplan   placed tile against the floorplan and scan targets"
+	@echo "make reset-x           four-state check that no control output is unknown after reset"

@@ -73,6 +73,10 @@ module fep_stream_out (
   end
 
   // OUTPUT REGISTER
+  logic [64:0] head;
+
+  assign head = entry[read_ptr];
+
   fep_clock_gate u_out_gate (
     .clk       (clk),
     .enable    (load && (from_queue || in_valid)),
@@ -83,17 +87,21 @@ module fep_stream_out (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axis_tvalid <= 1'b0;
+      axis_tlast <= 1'b0;
       left <= 1'b0;
     end else begin
       left <= axis_tvalid && axis_tready;
       if (load) begin
         axis_tvalid <= from_queue || in_valid;
       end
+      if (load && (from_queue || in_valid)) begin
+        axis_tlast <= from_queue ? head[64] : in_last;
+      end
     end
   end
 
   always_ff @(posedge out_clk) begin
-    {axis_tlast, axis_tdata} <= from_queue ? entry[read_ptr] : {in_last, in_data};
+    axis_tdata <= from_queue ? head[63:0] : in_data;
   end
 
 endmodule

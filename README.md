@@ -42,6 +42,7 @@ estimates.
 | top outline | 4:3, channel at most 10 µm | 323.616 x 242.712 µm, channel 9.972 µm | top-place-pins-north |
 | SLVT share | at most 35% of cells | 0.08% (tile), 0.03% (top) | both placement runs |
 | cells in all | nearest 123,000 with `SIG_W` 16 to 20 | **138,686** placed at `SIG_W` = 16 | specification, section Size |
+| no control output unknown after reset | four-state simulation | pass, 6 credits granted; fails without reset, as it must | `make reset-x reset-x-fault` |
 | hold, transition, IR drop, DRC, LVS | the limits in signoff/ | not run | |
 | ECO for the second stepping | statement of work | not started | |
 
@@ -65,7 +66,7 @@ Open, listed in [signoff/pending](signoff/pending):
 - the top's own scan chains, clock trees, hold repair, routing, GDS and the hand-off
   views at both levels,
 - full sign-off runs, coverage, gate-level simulation, the scan shift
-  simulation, the four-state reset simulation and flat timing,
+  simulation and flat timing,
 - the cell total, 13% over the plan at the narrowest accepted `SIG_W` (the top's own logic),
 - the tile's mutant bar (five survivors inside the specified tolerance or masked by the top),
 - the ECO.
@@ -78,7 +79,7 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run on every landing: bench and mutants of both levels, `fep_tile` through placement, `signoff --early` on both levels, and the floorplan and scan check with its fault copy |
+| `make ci` | the test command, run on every landing: the four-state reset check and its fault run, bench and mutants of both levels, `fep_tile` through placement, `signoff --early` on both levels, and the floorplan and scan check with its fault copy |
 | `make function` | bench and mutants of `fep_engine` |
 | `make function-tile` | the same for `fep_tile`, tested where it stands |
 | `make tile-place` | `fep_tile` through placement, under `build/fep_tile` |
