@@ -50,6 +50,12 @@ and the control draw passed. The survivors are:
    * - ``fep_dispatch.sv``, ``busy_last`` stuck at 0 (control draw)
      - no run separates it, and it was not followed up
 
+The run repeated at ``SIG_W`` = 16 on the restructured spine passed both
+draws again. Its draw over all modules keeps the multiplier, squaring and
+seed survivors and, in place of the Newton step's, one in
+``fep_sweep.sv``: bit 1 of the reset value of ``accumulate`` inverted. That
+survivor was not followed up.
+
 The arithmetic survivors are inside the stated tolerance, so no bench held
 to the specification can catch them. The control survivor is open.
 
