@@ -28,7 +28,8 @@ foreach {level variable} $levels {
   if {[dict get $report name] ne $level} {
     stop "$file is the report of [dict get $report name], not $level"
   }
-  if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail}} {
+  # A miss on the pending list is reported open, and still carries its figure.
+  if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail open}} {
     stop "the ir check did not run in $file"
   }
   if {![dict exists $report checks ir figures ir_drop_pct value]} {

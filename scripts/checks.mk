@@ -100,9 +100,9 @@ check-ir-total:
 	CHECK_TILE_REPORT=$(CHECK_TILE_REPORT) CHECK_ENGINE_REPORT=$(CHECK_ENGINE_REPORT) \
 	  $(CHECK_OPENROAD) scripts/check_ir_total.tcl
 
-# Both levels' reports are copied with their drops set to 1.2% and 2.0%. The
-# top stays at its own limit and the tile goes 0.2 points over, so the total
-# is 3.2%.
+# Both levels' reports are copied with their drops set to 1.2% and 2.0%, and
+# with the ir check open, as a pending miss is reported. The top stays at its
+# own limit and the tile goes 0.2 points over, so the total is 3.2%.
 check-ir-total-fault:
 	@mkdir -p $(CHECK_WORK)/fault
 	python3 scripts/ir_total_fault.py $(CHECK_TILE_REPORT) fep_tile 1.2 $(CHECK_WORK)/fault/ir_fep_tile.json

@@ -9,7 +9,7 @@ with open(source) as file:
 report["name"] = name
 figure = {"value": drop, "recorded": True, "scale": None}
 ir = report["checks"].setdefault("ir", {"items": [], "notes": [], "seconds": 0.0})
-ir["status"] = "fail"
+ir["status"] = "open"
 ir.setdefault("figures", {})["ir_drop_pct"] = figure
 report.setdefault("figures", {})["ir_drop_pct"] = drop
 if "ir" in report.get("not_run", []):
