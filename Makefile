@@ -1,7 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-NUM_CORES ?= 4
 SIGNOFF_CORES ?= 5
 
 -include flow/flow.mk
@@ -99,15 +98,21 @@ project-checks:
 	$(MAKE) -k reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault checks checks-fault
 
 # Every level from a clean checkout to GDS, the hand-off views, the sign-off
-# runs and the project's own scripts. Misses do not stop the later steps.
+# runs and the project's own scripts. The tile's sign-off runs beside the
+# top's flow, and the top's sign-off after both. Misses do not stop the later
+# steps, and build/signoff-times.txt keeps each step's time.
 signoff:
 	@mkdir -p build
-	@start=$$(date +%s); $(MAKE) tile-final; echo "fep_tile to GDS: $$(( $$(date +%s) - start )) s" | tee build/signoff-times.txt
-	@start=$$(date +%s); $(MAKE) tile-abstract engine-final; echo "fep_engine to GDS: $$(( $$(date +%s) - start )) s" | tee -a build/signoff-times.txt
+	@rm -f build/signoff-times.txt
+	@$(MAKE) --no-print-directory timed-tile-final
+	-@$(MAKE) --no-print-directory -j 2 timed-engine-final timed-signoff-tile
 	-$(MAKE) handoff
-	-$(MAKE) signoff-tile
-	-$(MAKE) signoff-engine
-	-$(MAKE) project-checks
+	-@$(MAKE) --no-print-directory timed-signoff-engine
+	-@$(MAKE) --no-print-directory timed-project-checks
+
+timed-%:
+	@start=$$(date +%s); $(MAKE) --no-print-directory $*; status=$$?; \
+	  echo "$*: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a build/signoff-times.txt; exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-flow

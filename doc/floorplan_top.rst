@@ -204,17 +204,17 @@ Power grid
    * - M7
      - vertical straps, 0.448 µm apart
      - 0.544
-     - 10.8
+     - 5.4
      - whole die
    * - M8
-     - horizontal straps, 1.6 µm apart
-     - 1.6
-     - 21.6
+     - horizontal straps, 1.2 µm apart
+     - 2.0
+     - 10.8
      - whole die
    * - M9
-     - vertical straps, 1.6 µm apart
-     - 1.6
-     - 21.6
+     - vertical straps, 1.2 µm apart
+     - 2.0
+     - 10.8
      - whole die
 
 The tiles block M1 to M6, so the rails and the M5 and M6 straps stop at their
@@ -232,8 +232,18 @@ own checks do not see it. After placement ``global_connect`` ties the port and r
 buffers to the grid, and the flow stops if any supply pin stays open.
 
 The top's share of the static drop is 2.0%, from the bumps on M9 to the tile
-pins and the spine's cells. It has not been analysed yet, since it needs the
-bump positions and the routed design's power.
+pins and the spine's cells. The first grid had M7 at a 10.8 µm pitch and M8
+and M9 at 1.6 µm every 21.6 µm, and the routed top dropped 3.1% at the centre
+of the north-east tile. Each tile's 26 mW is drawn in the analysis at the
+centre of each of its M6 pins, so the current leaves every M6 pin at one point
+and runs along it to the nearest M7 strap. Halving one layer's resistance at
+a time showed where the drop lay: M6 5.3 mV, M8 3.1 mV, M9 2.9 mV, M7 1.0 mV,
+and the vias less than 0.2 mV. M7 carries 0.1% of the top's signal routing, so
+its straps are now twice as dense, and M8 and M9 are 2.0 µm wide (their
+widest) at half the pitch. On the placed top that takes the worst VSS drop
+from 21.8 mV to 9.3 mV (1.3%). The bump columns still lie over straps of
+their own rail, so the feed points are unchanged. The runs and their figures
+are in the run record Top static drop.
 
 Placement result
 ----------------

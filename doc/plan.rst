@@ -698,11 +698,11 @@ Power
 
 The accelerator feeds each engine through a bump array on its top metal. We
 take the bumps as 16 µm pads over the top's M9 straps, which come in VDD and
-VSS pairs 3.2 µm apart at a pitch of 21.6 µm.
+VSS pairs 3.2 µm apart at a pitch of 10.8 µm.
 
 - VDD bumps stand in columns at x = 7.2 + 43.2·i µm and VSS bumps at
-  x = 25.6 + 43.2·i µm, so each rail has a bump column over every second
-  strap pair of its own.
+  x = 25.6 + 43.2·i µm, so each rail has a bump column over every fourth
+  strap of its own.
 - Both rails have five rows, 45 µm apart and centred on the die (y = 31.4,
   76.4, 121.4, 166.4 and 211.4 µm for the 242.7 µm die).
 - Each bump feeds its strap at three points, at its centre and 6 µm either

@@ -1,6 +1,6 @@
 # TOP LEVEL FLOW
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+ENGINE_CORES ?= 8
 
 ENGINE_CONFIG = flow/fep_engine/config.mk
 ENGINE_WORK ?= build/fep_engine
@@ -11,7 +11,7 @@ ENGINE_RTL = $(sort $(wildcard rtl/*.sv macros/*.sv))
 # ORFS runs the goals of one call in order only without a job server, so a
 # parallel caller must not lend it jobs.
 ENGINE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ENGINE_CONFIG) \
-  WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(TILE_VIEWS) MAKE_TRACKS=$(TRACKS)
+  WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(ENGINE_CORES) TILE_VIEWS=$(TILE_VIEWS) MAKE_TRACKS=$(TRACKS)
 
 engine_stage = $(call flow_stage,fep_engine,$(ENGINE_RESULTS),$(ENGINE_LOGS),$(ENGINE_CONFIG),$(ENGINE_ORFS),$(1),$(2),$(3),$(4),$(5))
 
@@ -62,13 +62,14 @@ engine-place: engine-floorplan
 	  $(addprefix flow/fep_engine/,mouths.tcl mouths_release.tcl scan.tcl place.tcl),do-place,CLOCK TREE,$(TILE_DONT_USE))
 
 engine-cts: engine-place
-	$(call engine_stage,4_cts,$(ENGINE_RESULTS)/3_place.hash constraints/fep_engine_func.sdc flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/fep_engine/cts_post.tcl,do-cts,GLOBAL ROUTING,$(TILE_DONT_USE))
+	$(call engine_stage,4_cts,$(ENGINE_RESULTS)/3_place.hash constraints/fep_engine_func.sdc flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+	  flow/fep_engine/cts_post.tcl flow/fep_engine/clock_pins.tcl,do-cts,GLOBAL ROUTING,$(TILE_DONT_USE))
 
 engine-grt: engine-cts
 	$(call engine_stage,5_1_grt,$(ENGINE_RESULTS)/4_cts.hash,do-5_1_grt,DETAILED ROUTING,$(TILE_DONT_USE))
 
 engine-route: engine-grt
-	$(call engine_stage,5_route,$(ENGINE_RESULTS)/5_1_grt.hash,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,FINISHING,$(TILE_DONT_USE))
+	$(call engine_stage,5_route,$(ENGINE_RESULTS)/5_1_grt.hash flow/fep_engine/route_repair.tcl flow/fep_engine/clock_pins.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,FINISHING,$(TILE_DONT_USE))
 
 engine-final: engine-route
 	$(call engine_stage,6_final,$(ENGINE_RESULTS)/5_route.hash flow/fep_engine/final.tcl,do-finish do-gds,VIEWS,$(TILE_DONT_USE))

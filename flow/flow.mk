@@ -1,6 +1,7 @@
 # PHYSICAL FLOW
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Thread counts stay fixed, so that a rebuild repeats the recorded runs.
+TILE_CORES ?= 6
 
 TILE_CONFIG = flow/fep_tile/config.mk
 TILE_WORK ?= build/fep_tile
@@ -23,7 +24,7 @@ TRACKS = flow/common/tracks.tcl
 # ORFS runs the goals of one call in order only without a job server, so a
 # parallel caller must not lend it jobs.
 TILE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
-  WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) MAKE_TRACKS=$(TRACKS)
+  WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) MAKE_TRACKS=$(TRACKS)
 
 TILE_COMMON = constraints/fep_tile_func.sdc flow/common/checks.tcl
 

@@ -70,19 +70,29 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE
 # The tiles' clock pins are sinks whose views carry the tile's own insertion,
-# so the tree reaches them early by that much. Hold is repaired to 10 ps, as
-# in the tile.
+# so the tree reaches them early by that much. Repair after the tree and after
+# global routing judges wires by estimate, which the routed top found 31 ps
+# optimistic for setup and 18 ps for hold, so the margins are 40 and 20 ps.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = flow/common/cts_pre.tcl
 export POST_CTS_TCL           = $(ENGINE_DIR)/cts_post.tcl
 export FEP_CLOCK_PIN_SLEW     = 75
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 20
-export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 40
+export HOLD_SLACK_MARGIN      = 20
 
 # GLOBAL ROUTING
 
 # DETAILED ROUTING
+# Right after the route, still in the router's session, the top is extracted
+# and any setup, hold or clock pin miss left is repaired and routed again
+# (route_repair.tcl). A clock pin at 90.7 ps at the slow corner measured
+# 81.7 ps at the typical one, so a slow corner bar of 60 ps keeps the typical
+# corner 10% under its own 60 ps.
+export POST_DETAIL_ROUTE_TCL     = $(ENGINE_DIR)/route_repair.tcl
+export FEP_ROUTE_CLOCK_PIN_SLEW  = 60
+export ROUTE_SETUP_MARGIN        = 10
+export ROUTE_HOLD_MARGIN         = 5
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's
