@@ -37,17 +37,20 @@ utl::report [format "Clock pins over %s ps: %d, setup %.1f ps, hold %.1f ps" \
   $::env(FEP_ROUTE_CLOCK_PIN_SLEW) $clock_pins [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
 # REPAIR
-# New cells are legalized into the gaps that fill cells take later, and the
-# router's second call in this session routes only the nets that changed.
+# New cells are legalized into the gaps that fill cells take later. The
+# router's second call starts from the routed wires, and needs guides for the
+# new nets from an incremental global route, or it leaves them open.
 if {$clock_pins || $setup < $::env(ROUTE_SETUP_MARGIN) * 1e-12 || $hold < $::env(ROUTE_HOLD_MARGIN) * 1e-12} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  global_route -start_incremental
   buffer_clock_pins $::env(FEP_ROUTE_CLOCK_PIN_SLEW) route_clock_pin_buffer
   repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -sequence "unbuffer,sizeup,swap,buffer" -skip_gate_cloning
   detailed_placement
   check_placement -verbose
+  global_route -end_incremental
 
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1
   extract_routed $spef
