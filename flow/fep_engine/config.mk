@@ -72,14 +72,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The tiles' clock pins are sinks whose views carry the tile's own insertion,
 # so the tree reaches them early by that much. Repair after the tree and after
 # global routing judges wires by estimate, which the routed top found 31 ps
-# optimistic for setup and 18 ps for hold, so the margins are 40 and 20 ps.
+# optimistic for setup and 18 ps for hold. Setup is repaired to 40 ps. Hold
+# stays at 10 ps, because 20 ps took the hold buffers from 4.8% to 8.6% of
+# the cell area, over the 8% of the second stepping, and the route repair
+# fixes the few paths left on extracted wires.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = flow/common/cts_pre.tcl
 export POST_CTS_TCL           = $(ENGINE_DIR)/cts_post.tcl
 export FEP_CLOCK_PIN_SLEW     = 75
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 40
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 
 # GLOBAL ROUTING
 
