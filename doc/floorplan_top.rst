@@ -241,7 +241,8 @@ a time showed where the drop lay: M6 5.3 mV, M8 3.1 mV, M9 2.9 mV, M7 1.0 mV,
 and the vias less than 0.2 mV. M7 carries 0.1% of the top's signal routing, so
 its straps are now twice as dense, and M8 and M9 are 2.0 µm wide (their
 widest) at half the pitch. On the placed top that takes the worst VSS drop
-from 21.8 mV to 9.3 mV (1.3%). The bump columns still lie over straps of
+from 21.8 mV to 9.3 mV (1.3%), and sign-off of the routed top (run
+top-route-repair) gave 1.29% on VSS and 1.07% on VDD. The bump columns still lie over straps of
 their own rail, so the feed points are unchanged. The runs and their figures
 are in the run record Top static drop.
 

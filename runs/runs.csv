@@ -15,3 +15,5 @@ top-route-halo,fep_engine,68e704b (RTL of 81c0013),16,GDS,-312.8 (GRT),-437.6 (G
 tile-route-freeze,fep_tile,1bf0e12,16,GDS and full sign-off,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,0.45,tile_cts.rst
 top-route-reset,fep_engine,1bf0e12,16,GDS and full sign-off,+4.0 (SS),0,-0.25 (FF),0,0,32232,4424.5,78.6,0.85,top_route.rst
 top-route-ports,fep_engine,ba8e3e7,16,GDS and full sign-off,-10.2 (SS),-16.8 (SS),-8.3 (FF),0,0,32181,4420.8,,0.89,top_route.rst
+top-route-grid,fep_engine,2dab311,16,detailed routing (stopped: repaired nets left unrouted),+19.2 (SS),0,+4.2,0,,,,,,top_route.rst
+top-route-repair,fep_engine,0a768a1,16,GDS and full sign-off,+14.9 (SS),0,-0.4 (FF),0,27786,32307,4434.3,,0.88,top_route.rst

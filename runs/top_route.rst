@@ -255,3 +255,115 @@ break), LVS, routing, equivalence, crossings, gate-level runs, coverage
 (99.8% and 99.7%) and mutants (29 of 30, control 19 of 20) pass. The power
 at the workload is 124.7 mW, of which the tiles draw 4 x 26.0 mW. The row
 was removed and the run repeated for the record.
+
+Fifth pass: denser grid and route repair
+----------------------------------------
+
+This pass has the grid of the run record Top static drop (M7 straps every
+5.4 um, M8 and M9 2.0 um wide every 10.8 um) and a repair step in the
+router's session (``route_repair.tcl``). Once the route is complete, the top
+is extracted, and if setup falls under 10 ps, hold under 5 ps or a clock pin
+over 60 ps at the slow corner, those are repaired. Setup is also repaired to
+40 ps before routing, against 20 ps in the earlier passes. Both runs were
+built by ``make signoff`` in a clean clone.
+
+The first run (top-route-grid, commit ``2dab311``) also raised the hold
+margin before routing from 10 to 20 ps. The tree's repair then inserted 5,230
+hold buffers against 2,917 before, which is 8.56% of the top's cell area, over
+the 8% of the second stepping, so the hold margin went back to 10 ps. The
+routed and extracted top had setup +19.2 ps and hold +4.2 ps, and two clock
+pins over 60 ps. The repair added two clock buffers and three hold buffers,
+and the router's second call routed the design again with no violation, but
+it left the five new nets open::
+
+   Error: detail_route.tcl, 79 Design has unrouted nets.
+
+The router takes the new nets only from global routing guides. The repair
+now runs inside an incremental global route, which gave the new nets of a
+trial on the global routing database 6 and 7 guides each.
+
+The second run (top-route-repair, commit ``0a768a1``) took 2,398 hold buffers
+at the tree and one at global routing. On extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup, SS
+     - hold, worst of SS and FF
+     - clock pins over 60 ps at SS
+   * - detailed routing
+     - +14.9 ps
+     - -6.8 ps
+     - 1 (72.4 ps)
+   * - route repair
+     - +14.9 ps
+     - +0.25 ps
+     - 0
+
+The repair added one clock buffer and 63 hold buffers. The router's first
+call took 2,345 s and the repair with the second call 1,555 s, because that
+call routes the whole design again from its wires.
+
+The sign-off run on this layout gave SIGNOFF FAIL with 23 checks passed.
+The IR drop is 1.29% on VSS and 1.07% on VDD against 2.0% (3.10% before the
+grid change), and no clock pin is over its bar, so those two pending rows
+were removed. Setup is +14.9 ps at SS, and hold misses by 0.4 ps at FF on one
+scan link (``u_link_rx/word_data[28]`` to a queue register's SI). The repair
+aims at 5 ps of hold, but its extraction after the second route saw
++0.2 ps, and sign-off's 0.6 ps less. The comparison with the RTL proves 3,714 of 3,714 registers, and
+mutants pass (29 of 30, control 19 of 20).
+
+Routing, DRC and LVS failed::
+
+   fail rules/Min_Area/M2: 15066 in build/signoff/fep_engine/routing/violations.txt
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   fail rule/V1.M2.EN.2: 25594 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
+
+The repair extracted the routed top once more after the router's second
+call, for its report, and the flow then wrote that database without the
+router's patches. Commit ``d0c40f2`` judges the routed top in a session of
+its own (``route_check.tcl``), and the router's session extracts only when it
+repairs, before its second call. The check step alone was run on this
+database and gave setup +14.9 ps and hold +0.2 ps, as above. The LVS item
+appeared in the same run and has not been traced yet.
+
+Flat timing on this layout passes at SS, and every tile boundary path passes
+at FF. Hold at FF misses by 10.8 ps at ``u_stream_out/count[1]`` and four
+more of the top's own registers, against -0.4 ps in the top's own run. The
+gap between the flat and hierarchical figures on those paths is not yet
+understood.
+
+make signoff
+------------
+
+``make signoff`` ran in a clean clone, in three calls as the flow was
+fixed. Times from ``build/signoff-times.txt`` and the stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - time
+   * - ``fep_tile`` to GDS (6 threads)
+     - ``2dab311``
+     - 2,804 s, netlist and DEF identical to tile-route-freeze
+   * - ``fep_tile`` sign-off
+     - ``2dab311``, again at ``0a768a1``
+     - 1,898 s and 2,052 s, SIGNOFF PASS both times
+   * - ``fep_engine`` to GDS (8 threads)
+     - ``0a768a1``
+     - 4,502 s from the tree, plus 383 s for synthesis to placement
+   * - ``fep_engine`` sign-off
+     - ``0a768a1``
+     - 3,560 s, SIGNOFF FAIL
+   * - own scripts and their fault runs
+     - ``0a768a1``
+     - 1,156 s, all pass but flat timing at FF
+
+The top's route stage took 3,946 s of that: 2,345 s for the first route and
+1,555 s for the repair with the second route. The first call, at
+``2dab311``, stopped in the top's route stage after 3,891 s, as described
+above.
