@@ -576,6 +576,33 @@ In ``func`` mode ``scan_en`` is 0. In ``shift`` mode both clocks run at
 mix ``clk`` and ``reg_clk``. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a
 wrapper with the test enable on ``scan_en``.
 
+During a scan test both clocks run at the shift rate, with rising edges at
+least 10 ns apart, and ``scan_en`` changes only while they are stopped:
+
+- Load. ``scan_en`` is 1 and the pattern shifts in.
+- Capture. The clocks stop and ``scan_en`` falls. One or more rising edges of
+  each clock follow at the shift rate, then the clocks stop again and
+  ``scan_en`` rises.
+- Unload. ``scan_en`` is 1 and the chains shift out while the next pattern
+  shifts in.
+
+``scan_en`` must be stable for a full shift period before and after every
+capture edge. Each change of ``scan_en`` therefore lies at least 10 ns after
+the last rising edge of either clock and at least 10 ns before the next, and
+neither the capture cycle nor the first shift cycle after it is ever clocked
+at the functional period.
+
+This protocol is what makes the functional constraints' setup false path from
+``scan_en`` safe. The flow leaves ``scan_en`` free in those constraints so
+that hold repair sees the scan paths, and the false path keeps it from
+repairing the setup of a signal that never has to settle within the
+functional period. Note that no mode times these paths, because the shift
+constraints hold ``scan_en`` at 1. We timed them once on the routed layouts
+at SS with that case analysis removed. ``scan_en`` reaches the farthest spine
+flop in 1.73 ns and the farthest tile pin in 1.12 ns, and inside the tile the
+farthest scan enable 1.89 ns after the pin. That is about 3.0 ns against the
+10 ns that the protocol gives.
+
 Resets are synchronous and active low: ``rst_n`` for ``clk`` and
 ``reg_rst_n`` for ``reg_clk``. ASAP7 scan flops have no asynchronous reset.
 Both clocks must run while a reset is asserted.
@@ -743,38 +770,195 @@ Budgets
 Size
 ~~~~
 
-``SIG_W`` is chosen within 16 to 20 to come nearest 123,000 placed cells in
-all (four tiles and the top's own logic). Counts include buffers and ties,
-and leave out taps:
+The statement of work estimates about 123,000 placed cells in all, 27,000 a
+tile and 15,000 for the top's own logic, and ``SIG_W`` is chosen within 16 to
+20 to come nearest. At ``SIG_W`` = 18 the tile synthesized to 33,066 cells,
+so we set 16, the narrowest accepted width.
 
-.. list-table::
+As routed, the design has 156,523 cells, 27% over the estimate of about
+123,000. Counts include buffers, ties and the clock trees, and leave out
+taps, fillers and decaps. Both tables below are printed by
+``make size-table`` from the synthesized and routed netlists of runs
+tile-route-freeze and top-route-repair.
+
+.. list-table:: Cells by level, from synthesis to routing
    :header-rows: 1
 
-   * - level
-     - ``SIG_W`` = 18
-     - ``SIG_W`` = 16
-   * - tile, synthesized
-     - 33,066
-     - 28,865
-   * - tile, placed
-     - 32,349
-     - 28,003
-   * - top's own logic, synthesized
-     - 25,800
-     - 25,800
-   * - top's own logic, placed
-     -
-     - 26,674
-   * - all, placed
-     - about 156,000
-     - 138,686
+   * - cells
+     - tile
+     - top's own logic
+     - all (4 tiles and top)
+   * - synthesized
+     - 28,170
+     - 25,776
+     - 138,456
+   * - synthesized, buffers and ties aside
+     - 25,962
+     - 24,215
+     - 128,063
+   * - routed, from synthesis
+     - 25,962
+     - 24,216
+     - 128,064
+   * - routed, port buffers
+     - 273
+     - 278
+     - 1,370
+   * - routed, repair buffers
+     - 1,399
+     - 3,891
+     - 9,487
+   * - routed, clock tree
+     - 847
+     - 943
+     - 4,331
+   * - routed, hold buffers
+     - 2,445
+     - 2,978
+     - 12,758
+   * - routed, ties
+     - 128
+     - 1
+     - 513
+   * - routed, all
+     - 31,054
+     - 32,307
+     - 156,523
 
-We set ``SIG_W`` = 16, the nearest to 123,000 that the accepted range allows.
-The total is still 13% over the plan, because the top's own logic is about
-26,000 cells against the 15,000 planned. Most of it is the two 64x32 Coulomb
-scaling lanes (about 9,200 cells), the Metropolis unit (4,400) and the
-reduction adders (3,200). Each level stays under its ceiling (54,000 and
-30,000).
+The difference of 33,523 cells has two causes:
+
+- The flow adds cells after synthesis, 5,092 to each tile and 8,091 to the
+  top, about 28,500 in all. Most of them are hold buffers (12,758) and repair
+  buffers (9,487). The rest are the clock trees, the port and scan buffers
+  and ties.
+- The top's own logic is 24,215 cells before buffers and ties, about 9,200
+  over its 15,000. Three units hold two thirds of it. These are the two
+  Coulomb scaling lanes (9,172 cells), each a Booth multiplier of ``S_l`` or
+  ``S_h`` by a 22-bit chunk of ``C(k)`` that is used three times per entry,
+  the Metropolis unit (4,400) and the reduction of the tile sums (3,259).
+
+The tile's own logic is 25,962 cells, 1,038 under its estimate, which takes
+about 4,200 off the total.
+
+The table of the top's units lists a unit that holds a fifth of the top's
+cells by its large instances as well, and the unit's own row then leaves
+them out. Logic includes the clock gates.
+
+.. list-table:: The top's own logic by unit, synthesized
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - logic
+     - buffers
+     - ties
+     - cells
+   * - ``u_sweep``
+     - 111
+     - 757
+     - 143
+     - 1
+     - 1,012
+   * - ``u_sweep/u_reduce``
+     - 576
+     - 2,660
+     - 22
+     - 1
+     - 3,259
+   * - ``u_sweep/u_reduce/u_scale_low``
+     - 294
+     - 4,080
+     - 331
+     - 0
+     - 4,705
+   * - ``u_sweep/u_reduce/u_scale_up``
+     - 294
+     - 3,844
+     - 329
+     - 0
+     - 4,467
+   * - ``u_sweep/u_metropolis``
+     - 434
+     - 3,751
+     - 215
+     - 0
+     - 4,400
+   * - ``u_frames``
+     - 269
+     - 1,704
+     - 147
+     - 0
+     - 2,120
+   * - ``u_queue``
+     - 483
+     - 688
+     - 78
+     - 0
+     - 1,249
+   * - ``u_drain``
+     - 55
+     - 708
+     - 60
+     - 0
+     - 823
+   * - ``u_dispatch``
+     - 313
+     - 492
+     - 11
+     - 0
+     - 816
+   * - ``u_stream_out``
+     - 268
+     - 436
+     - 45
+     - 0
+     - 749
+   * - ``u_ctrl``
+     - 98
+     - 543
+     - 83
+     - 0
+     - 724
+   * - ``u_dec_out``
+     - 132
+     - 262
+     - 31
+     - 1
+     - 426
+   * - ``u_regport``
+     - 180
+     - 233
+     - 6
+     - 0
+     - 419
+   * - ``u_link_rx``
+     - 164
+     - 180
+     - 2
+     - 0
+     - 346
+   * - ``u_lfsr``
+     - 32
+     - 165
+     - 48
+     - 0
+     - 245
+   * - top module itself
+     - 2
+     - 7
+     - 6
+     - 1
+     - 16
+   * - all
+     - 3,705
+     - 20,510
+     - 1,557
+     - 4
+     - 25,776
+
+The tile stays under its ceiling of 54,000 cells. The top's own logic is
+under its ceiling of 30,000 as synthesized (25,776), but over it as routed
+(32,307).
 
 Throughput
 ~~~~~~~~~~

@@ -7,6 +7,7 @@ shift 2
 cells=${SCAN_CELLS:-build/scan/cells.v}
 clocks=${SCAN_CLOCKS:-clk reg_clk}
 ties=${SCAN_TIES:-scan_en=1 rst_n=1 reg_rst_n=1}
+plusargs=${SCAN_PLUSARGS:-}
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -34,7 +35,7 @@ iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb -I "$out" scripts/scan_shif
   "$out/scan_shift_design.sv" "$out/physical_cells.v" scripts/scan_shift_icg.v "$cells" macros/*.sv "$@" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SCAN SHIFT FAIL $top: the testbench does not build"; exit 1; }
 built=$(date +%s)
-timeout 3600 vvp -n "$out/shift.vvp" > "$out/shift.log" 2>&1
+timeout 3600 vvp -n "$out/shift.vvp" $plusargs > "$out/shift.log" 2>&1
 grep -v '\$finish' "$out/shift.log"
 finished=$(date +%s)
 
