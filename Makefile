@@ -5,10 +5,13 @@ SIGNOFF_CORES ?= 5
 
 -include flow/flow.mk
 -include flow/engine.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include scripts/eco.mk
+-include scripts/size.mk
 
 TILE_PLACED = build/fep_tile/results/asap7/fep_tile/base/3_place.odb
 
@@ -83,32 +86,50 @@ coverage-tile:
 # The tile is signed off first, since the top's check of its levels reads the
 # tile's run. Each level's run goes to build/signoff/NAME and is recorded in
 # runs/signoff.csv.
-.PHONY: signoff signoff-tile signoff-engine project-checks
+.PHONY: signoff signoff-tile signoff-engine signoff-tile-eco signoff-engine-eco project-checks
 
 signoff-tile: tile-final
 	signoff run signoff/fep_tile.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_tile.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_tile.log; exit $$status
 
-signoff-engine: engine-final
+signoff-engine: engine-repair
 	signoff run signoff/fep_engine.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_engine.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_engine.log; exit $$status
 
+signoff-tile-eco: tile-eco
+	signoff run signoff/fep_tile_eco.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_tile-eco.log 2>&1; \
+	  status=$$?; tail -3 build/signoff-fep_tile-eco.log; exit $$status
+
+signoff-engine-eco: engine-eco
+	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_engine-eco.log 2>&1; \
+	  status=$$?; tail -3 build/signoff-fep_engine-eco.log; exit $$status
+
 # The project's own scripts, with each one's fault run.
 project-checks:
-	$(MAKE) -k reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault checks checks-fault
+	$(MAKE) -k reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault checks checks-fault \
+	  eco-checks eco-checks-fault
 
-# Every level from a clean checkout to GDS, the hand-off views, the sign-off
-# runs and the project's own scripts. The tile's sign-off runs beside the
-# top's flow, and the top's sign-off after both. Misses do not stop the later
-# steps, and build/signoff-times.txt keeps each step's time.
+# Both steppings of every level from a clean checkout to GDS, the hand-off
+# views, the four sign-off runs and the project's own scripts. The tile's
+# sign-off and ECO run beside the top's flow, and the top's sign-off beside
+# its ECO. A level's sign-off never runs beside another that it reads. Misses
+# do not stop the later steps, and build/signoff-times.txt keeps each step's
+# time.
 signoff:
 	@mkdir -p build
 	@rm -f build/signoff-times.txt
 	@$(MAKE) --no-print-directory timed-tile-final
-	-@$(MAKE) --no-print-directory -j 2 timed-engine-final timed-signoff-tile
-	-$(MAKE) handoff
-	-@$(MAKE) --no-print-directory timed-signoff-engine
+	-@$(MAKE) --no-print-directory -j 2 timed-engine-repair timed-tile-second
+	-@$(MAKE) --no-print-directory -j 2 timed-engine-eco timed-signoff-engine
+	-@$(MAKE) --no-print-directory timed-signoff-engine-eco
+	-@$(MAKE) --no-print-directory timed-handoff
 	-@$(MAKE) --no-print-directory timed-project-checks
+
+.PHONY: tile-second
+tile-second:
+	-@$(MAKE) --no-print-directory timed-signoff-tile
+	-@$(MAKE) --no-print-directory timed-tile-eco-abstract
+	-@$(MAKE) --no-print-directory timed-signoff-tile-eco
 
 timed-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $*; status=$$?; \

@@ -69,7 +69,7 @@ engine-grt: engine-cts
 	$(call engine_stage,5_1_grt,$(ENGINE_RESULTS)/4_cts.hash,do-5_1_grt,DETAILED ROUTING,$(TILE_DONT_USE))
 
 engine-route: engine-grt
-	$(call engine_stage,5_route,$(ENGINE_RESULTS)/5_1_grt.hash flow/fep_engine/route_repair.tcl flow/fep_engine/route_check.tcl flow/fep_engine/clock_pins.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,FINISHING,$(TILE_DONT_USE))
+	$(call engine_stage,5_route,$(ENGINE_RESULTS)/5_1_grt.hash,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,FINISHING,$(TILE_DONT_USE))
 
 engine-final: engine-route
 	$(call engine_stage,6_final,$(ENGINE_RESULTS)/5_route.hash flow/fep_engine/final.tcl,do-finish do-gds,VIEWS,$(TILE_DONT_USE))

@@ -6,7 +6,7 @@ CHECK_WORK = build/checks
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
 CHECK_TILE_DB ?= build/fep_tile/results/asap7/fep_tile/base/6_final.odb
-CHECK_ENGINE_DB ?= build/fep_engine/results/asap7/fep_engine/base/6_final.odb
+CHECK_ENGINE_DB ?= build/fep_engine/results/asap7/fep_engine/repair/6_final.odb
 CHECK_TILE_SPEF ?= $(wildcard $(CHECK_TILE_DB:.odb=.spef))
 CHECK_ENGINE_SPEF ?= $(wildcard $(CHECK_ENGINE_DB:.odb=.spef))
 CHECK_TILE_REPORT ?= build/signoff/fep_tile/report.json

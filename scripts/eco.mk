@@ -115,3 +115,21 @@ eco-checks-fault:
 	{ cat constraints/fep_tile_func.sdc; echo 'set_load 500 [get_ports tile_idle]'; } > $(ECO_FAULT)/load.sdc
 	$(call eco_expect,$(call eco_slew,$(ECO_FAULT_SLEW_DB),$(ECO_FAULT_SPEF),$(ECO_FAULT)/load.sdc,SS,SLOW,180,$(ECO_FAULT_CONFIG)),data_slew_load,\
 	  '^data nets over the bar +1 +0 +FAIL$$' '^ +[0-9.]+  tile_idle  ')
+
+# SECOND STEPPING
+# Change lists and size bars of both levels, hold-buffer share, and data-net
+# transitions of both levels as sign-off exported them. Every check runs.
+ECO_ENGINE_RUN ?= build/signoff/fep_engine-eco
+
+.PHONY: eco-checks
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-changes || status=1; \
+	$(MAKE) --no-print-directory check-eco-size || status=1; \
+	$(MAKE) --no-print-directory check-hold-share CHECK_TILE_DB=$(word 1,$(ECO_FINAL_DB)) CHECK_ENGINE_DB=$(word 2,$(ECO_FINAL_DB)) \
+	  || status=1; \
+	$(MAKE) --no-print-directory check-data-slew || status=1; \
+	$(MAKE) --no-print-directory check-data-slew ECO_DB=$(ECO_ENGINE_RUN)/layout/final.odb \
+	  ECO_SPEF=$(ECO_ENGINE_RUN)/parasitics/%.spef ECO_SDC="constraints/fep_engine_func.sdc constraints/fep_engine_eco.sdc" \
+	  ECO_CONFIG=flow/fep_engine/config.mk ECO_VIEWS=build/views-eco ECO_WORK=$(ECO_WORK)/fep_engine || status=1; \
+	exit $$status

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/fep_engine/results/asap7/fep_engine/base/1_2_yosys.v"
-odb = "build/fep_engine/results/asap7/fep_engine/base/6_final.odb"
-gds = "build/fep_engine/results/asap7/fep_engine/base/6_final.gds"
+odb = "build/fep_engine/results/asap7/fep_engine/repair/6_final.odb"
+gds = "build/fep_engine/results/asap7/fep_engine/repair/6_final.gds"
 
 # POWER
 # Bump feed points from the Taffeta-FEP specification, section Power, as

@@ -5,5 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FEP_VIEW_DB)
 read_spef [file rootname $::env(FEP_VIEW_DB)].spef
 set ::clock_tree_built 1
-read_sdc $::env(FEP_MODE_SDC)
+foreach sdc $::env(FEP_MODE_SDC) {
+  read_sdc $sdc
+}
 write_sdc -no_timestamp $::env(FEP_HANDOFF_SDC)

@@ -87,15 +87,8 @@ export HOLD_SLACK_MARGIN      = 10
 # GLOBAL ROUTING
 
 # DETAILED ROUTING
-# Right after the route, still in the router's session, the top is extracted
-# and any setup, hold or clock pin miss left is repaired and routed again
-# (route_repair.tcl). A clock pin at 90.7 ps at the slow corner measured
-# 81.7 ps at the typical one, so a slow corner bar of 60 ps keeps the typical
-# corner 10% under its own 60 ps.
-export POST_DETAIL_ROUTE_TCL     = $(ENGINE_DIR)/route_repair.tcl
-export FEP_ROUTE_CLOCK_PIN_SLEW  = 60
-export ROUTE_SETUP_MARGIN        = 10
-export ROUTE_HOLD_MARGIN         = 5
+# The last setup, hold and clock pin fixes are made on the routed top, on
+# extracted wires, by the route repair (flow/eco.mk, variant repair).
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's
@@ -105,3 +98,11 @@ export PRE_FINAL_REPORT_TCL = $(ENGINE_DIR)/final.tcl
 # VIEWS
 # The hand-off views include a typical corner.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_tile_typical.lib
+
+# ECO
+# Both the first stepping's route repair and the second stepping's ECO run
+# flow/common/eco.tcl on the routed top. The margins cover the gap between
+# the estimate on the changed nets and the extraction after the new route.
+export FEP_ECO_SETUP_MARGIN = 10
+export FEP_ECO_HOLD_MARGIN  = 5
+export FEP_ECO_SLEW_MARGIN  = 10

@@ -88,3 +88,11 @@ export HOLD_SLACK_MARGIN = 10
 # VIEWS
 # Sign-off of the top reads a typical view of the tile too.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_MACRO_LIBS)
+
+# ECO
+# The second stepping repairs the routed tile against its own constraints
+# (flow/common/eco.tcl). The margins cover the gap between the estimate on the
+# changed nets and the extraction after the new route.
+export FEP_ECO_SETUP_MARGIN = 10
+export FEP_ECO_HOLD_MARGIN  = 5
+export FEP_ECO_SLEW_MARGIN  = 10

@@ -1,0 +1,275 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# DESIGN AND PARASITICS
+# The start database keeps its wires. Both corners read the one extraction,
+# as sign-off does, and read it again after the constraints, whose port loads
+# are otherwise timed without it.
+set spef $::env(RESULTS_DIR)/6_eco_start.spef
+set ::env(FEP_ECO_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  flow/common/eco_extract.tcl >@ stdout 2>@ stderr
+read_db $::env(FEP_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_parasitics $spef
+set ::clock_tree_built 1
+foreach sdc $::env(FEP_ECO_SDC) {
+  source $sdc
+}
+if {[env_var_exists_and_non_empty FEP_ECO_REPAIR_SDC]} {
+  source $::env(FEP_ECO_REPAIR_SDC)
+}
+set_propagated_clock [all_clocks]
+read_parasitics $spef
+
+proc report_state {label} {
+  utl::report [format "ECO %s: setup %.1f ps, hold %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+report_state "start"
+
+# START STATE
+# Placement and masters of every cell, so that only new and resized cells are
+# legalized and rerouted.
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+remove_fillers
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Repair keeps the extracted parasitics of the nets it leaves alone and
+# estimates the nets it changes from their placement. Without a source set,
+# repair_design judges every net by wire load and repairs nothing; global
+# routes exist only for the nets that the incremental route has touched.
+est::set_parasitics_src placement
+
+# Clock pins far out on trunk nets get a buffer of their own, where the
+# caller allows the tree to change.
+if {[env_var_exists_and_non_empty FEP_ECO_CLOCK_PIN_SLEW]} {
+  source flow/fep_engine/clock_pins.tcl
+  buffer_clock_pins $::env(FEP_ECO_CLOCK_PIN_SLEW) eco_clock_pin_buffer
+}
+
+# FROZEN CLOCK TREE
+# The tree's nets and its buffers keep their cells and sizes. Clock gates
+# stay free, because a dont_touch gate also bars buffers on its enable.
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr clock_cells
+    }
+  }
+}
+utl::report "$clock_cells clock buffers kept"
+
+# DATA TRANSITION
+# repair_design reads only the design-wide transition limit, not the one for
+# data paths, so the data bar is set design-wide while it runs. Clock nets
+# are untouchable here, and the constraints are read again afterwards.
+if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
+  set_max_transition $::env(FEP_ECO_DATA_SLEW) [current_design]
+}
+repair_design -slew_margin $::env(FEP_ECO_SLEW_MARGIN) -cap_margin $::env(FEP_ECO_SLEW_MARGIN) -verbose
+
+# Buffers that still drive a net over the bar, mostly towards output ports,
+# take the next drive strength of their family.
+proc slew_misses {limit} {
+  set misses {}
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set worst 0
+    foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst > $limit} {
+      lappend misses [list $net $worst]
+    }
+  }
+  return $misses
+}
+
+set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set sized 0
+    foreach miss [slew_misses $::env(FEP_ECO_DATA_SLEW)] {
+      lassign $miss net worst
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[RLS]+)$} $master -> size flavour]} {
+        utl::report [format "%s: %.1f ps, driven by %s, left to repair_timing" [get_full_name $net] $worst $master]
+        continue
+      }
+      set next [lindex $buffer_ladder [expr {[lsearch -exact $buffer_ladder $size] + 1}]]
+      if {$next eq ""} {
+        continue
+      }
+      replace_cell $cell ${next}_$flavour
+      utl::report [format "%s: %.1f ps, %s sized from %s to %s" [get_full_name $net] $worst \
+        [get_full_name $cell] $master ${next}_$flavour]
+      incr sized
+    }
+    if {$sized == 0} {
+      break
+    }
+  }
+  foreach sdc [concat $::env(FEP_ECO_SDC) [expr {[env_var_exists_and_non_empty FEP_ECO_REPAIR_SDC] ? $::env(FEP_ECO_REPAIR_SDC) : ""}]] {
+    source $sdc
+  }
+  set_propagated_clock [all_clocks]
+}
+repair_timing -setup -hold -setup_margin $::env(FEP_ECO_SETUP_MARGIN) -hold_margin $::env(FEP_ECO_HOLD_MARGIN) \
+  -sequence "sizeup,swap,buffer" -skip_gate_cloning -verbose
+
+report_state "repaired, on estimated wires for the changed nets"
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked_insts {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+# Every net on a new, resized or moved cell gets new guides from the
+# incremental global route. The router, started afresh on a routed database,
+# stopped at 350 spacing markers between the clock tree's wires, which carry
+# a double-spacing rule, and the rails; so every signal net loses its wires,
+# keeps its guides, and is routed again as in the flow's own route.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    lassign [dict get $start_cells $name] master location orient
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      continue
+    }
+    incr moved
+    if {[lsearch -exact $changed_insts $inst] < 0} {
+      lappend changed_insts $inst
+    }
+  }
+}
+set touched {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+utl::report [format "%d cells changed (%d moved without a new master), %d nets rerouted" \
+  [llength $changed_insts] $moved [dict size $touched]]
+global_route -end_incremental
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed_nets
+  }
+}
+utl::report "$routed_nets nets lose their wires"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+    DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  if {[env_var_exists_and_non_empty $name]} {
+    lappend route_args $flag $::env($name)
+  }
+}
+# The router can stop on a pin that it finds without an access point, on a
+# net that the ECO did not touch (DRT-1231). That net loses its wires too, and
+# the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  utl::report "Route attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# FILL
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach sdc $::env(FEP_ECO_SDC) {
+  source $sdc
+}
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
