@@ -229,3 +229,54 @@ and the changed plan alone. No high fault was found.
      - low
      - Corrected to 34 ns.
      - none needed
+
+Findings of the first full sign-off run
+---------------------------------------
+
+The first ``make signoff`` from a clean checkout (commit ``34f6b2f``) was
+read for faults that change the plan. Each finding has its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The route repair extracted the routed top in the router's session,
+       which drops the router's patches, so the GDS broke the minimum area
+       and corner spacing rules (19,796 markers).
+     - high
+     - The last fixes of the top are an ECO stage on the routed database,
+       which routes again after its edits and never extracts after the
+       route. The second stepping's ECO is the same stage.
+     - top sign-off run, runs/eco.rst
+   * - R2
+     - Flat timing found hold 10 ps worse than the top's own run on the
+       spine's port registers. The tree reaches the tiles' registers 20 ps
+       (FF) to 50 ps (SS) before the spine's, where the plan asks for one
+       arrival, and flat port budgets count from a mean that the tiles'
+       registers dominate.
+     - medium
+     - The top's repair takes its ``clk`` inputs as changing 25 ps before
+       the budget's start. Aligning the tree itself is open.
+     - ``make flat-timing``, runs/flat_timing.rst
+   * - R3
+     - The setup false path from ``scan_en`` in the flow's functional
+       constraints had no stated test protocol, and no mode times
+       ``scan_en``.
+     - medium
+     - The protocol (``scan_en`` changes only with the clocks stopped, 10 ns
+       either side) is in the specification, and the scan shift simulation
+       applies and asserts it. The paths were timed once at about 3 ns.
+     - ``make scan-shift scan-shift-fault``
+   * - R4
+     - The planned size of about 123,000 cells was kept while the design
+       placed 156,523.
+     - low
+     - The specification's section Size gives the measured size by level
+       and unit. Most of the difference is hold and repair buffers.
+     - ``make size-table``

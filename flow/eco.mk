@@ -63,18 +63,18 @@ engine-eco: engine-repair $(TILE_ECO_VIEW_FILES)
 # The flow's own timing of a final database, as the ECO reads it, for
 # comparison with sign-off's run of the same database.
 .PHONY: engine-repair-check tile-eco-check
-CHECK_WORK = build/check
+TIMING_CHECK_WORK = build/timing-check
 
 engine-repair-check:
-	@mkdir -p $(CHECK_WORK)
-	$(ENGINE_ORFS) FLOW_VARIANT=repair FEP_CHECK_DB=$(abspath $(REPAIR_RESULTS)/6_final.odb) FEP_CHECK_DIR=$(abspath $(CHECK_WORK)) \
-	  FEP_CHECK_SDC=constraints/fep_engine_func.sdc LOG_DIR=$(CHECK_WORK) RUN_LOG_NAME_STEM=engine_repair \
+	@mkdir -p $(TIMING_CHECK_WORK)
+	$(ENGINE_ORFS) FLOW_VARIANT=repair FEP_CHECK_DB=$(abspath $(REPAIR_RESULTS)/6_final.odb) FEP_CHECK_DIR=$(abspath $(TIMING_CHECK_WORK)) \
+	  FEP_CHECK_SDC=constraints/fep_engine_func.sdc LOG_DIR=$(TIMING_CHECK_WORK) RUN_LOG_NAME_STEM=engine_repair \
 	  RUN_SCRIPT=flow/common/timing_check.tcl run > /dev/null
-	grep -A16 '^WORST' $(CHECK_WORK)/engine_repair.log
+	grep -A16 '^WORST' $(TIMING_CHECK_WORK)/engine_repair.log
 
 tile-eco-check:
-	@mkdir -p $(CHECK_WORK)
-	$(TILE_ORFS) FLOW_VARIANT=eco FEP_CHECK_DB=$(abspath $(TILE_ECO_RESULTS)/6_final.odb) FEP_CHECK_DIR=$(abspath $(CHECK_WORK)) \
-	  FEP_CHECK_SDC='constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc' LOG_DIR=$(CHECK_WORK) RUN_LOG_NAME_STEM=tile_eco \
+	@mkdir -p $(TIMING_CHECK_WORK)
+	$(TILE_ORFS) FLOW_VARIANT=eco FEP_CHECK_DB=$(abspath $(TILE_ECO_RESULTS)/6_final.odb) FEP_CHECK_DIR=$(abspath $(TIMING_CHECK_WORK)) \
+	  FEP_CHECK_SDC='constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc' LOG_DIR=$(TIMING_CHECK_WORK) RUN_LOG_NAME_STEM=tile_eco \
 	  RUN_SCRIPT=flow/common/timing_check.tcl run > /dev/null
-	grep -A16 '^WORST' $(CHECK_WORK)/tile_eco.log
+	grep -A16 '^WORST' $(TIMING_CHECK_WORK)/tile_eco.log

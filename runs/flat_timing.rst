@@ -311,3 +311,61 @@ Not run
 On run top-route-ports the flat figures follow sign-off's own closely: setup
 -10.2 ps at SS in both, hold -10.1 ps flat against -8.3 ps at FF. Every
 tile boundary path passes.
+
+Cause of the hold gap
+---------------------
+
+We expanded the clock paths of the reference registers in both kinds of run
+on the sign-off files of top-route-ports and tile-route-freeze (func mode,
+flat sessions at SS and FF in sta, scratch script outside the repository).
+The port budgets of ``clk`` count from the register nearest the mean clock
+arrival. Sign-off of the top sees only the spine's registers and takes
+``u_frames/g_bank[2].read_data[45]``. The flat run also sees the tiles'
+14,812 registers, four fifths of all, and takes
+``g_tile[0].u_tile/u_input/pair_replica[4]``.
+
+.. list-table:: Mean clock arrival at the registers, flat
+   :header-rows: 1
+
+   * - registers
+     - SS (ps)
+     - FF (ps)
+   * - spine (3,705)
+     - 546.7
+     - 324.3
+   * - tiles (14,812)
+     - 496.0
+     - 304.5
+   * - tiles 0 and 2
+     - 511.3, 507.2
+     - 316.1, 313.8
+   * - tiles 1 and 3 (mirrored)
+     - 482.3, 483.3
+     - 293.5, 294.5
+   * - sign-off's reference register
+     - 558.3
+     - 331.0
+   * - flat reference register
+     - 498.9
+     - 309.2
+
+So the tree reaches the tiles' registers 20 ps (FF) to 50 ps (SS) before the
+spine's, where the architecture asks for one arrival, and the mirrored tiles
+another 20 to 25 ps earlier. In the flat run the input budgets start 22 ps
+earlier at FF, and the inputs into the spine's port registers (``rst_n``
+into ``pin_rst_n``, the pair link into ``u_link_rx``, ``axis_tready`` into
+``u_stream_out``) lose that much hold. That is the whole gap on these paths.
+Clock reconvergence pessimism removal is on in both sessions (the path
+reports carry the line), and the parasitics are sign-off's in both. The
+tile's views give its clock pin 9.41 fF (slow) and 9.72 fF (fast), and its
+extracted ``clk`` net holds 7.76 fF of wire ahead of two ``BUFx8`` inputs,
+so the views carry the real load and are not the cause.
+
+The right fix is in the tree: the tiles' clock pins should be reached later
+by the difference, at both corners. That needs the top's tree and everything
+after it again (about two and a half hours), and it is not done yet. The
+fix made now is in the hold repair. The route repair of the top reads
+``constraints/fep_engine_flat.sdc`` after the functional constraints, which
+takes the ``clk`` inputs as changing 25 ps before the budget's start, so
+their hold is repaired against the flat reference too. Sign-off reads the
+functional constraints unchanged.

@@ -17,3 +17,4 @@ top-route-reset,fep_engine,1bf0e12,16,GDS and full sign-off,+4.0 (SS),0,-0.25 (F
 top-route-ports,fep_engine,ba8e3e7,16,GDS and full sign-off,-10.2 (SS),-16.8 (SS),-8.3 (FF),0,0,32181,4420.8,,0.89,top_route.rst
 top-route-grid,fep_engine,2dab311,16,detailed routing (stopped: repaired nets left unrouted),+19.2 (SS),0,+4.2,0,,,,,,top_route.rst
 top-route-repair,fep_engine,0a768a1,16,GDS and full sign-off,+14.9 (SS),0,-0.4 (FF),0,27786,32307,4434.3,,0.88,top_route.rst
+top-route-eco,fep_engine,f8e8b4d,16,GDS and full sign-off (route repair as an ECO stage),+14.7 (SS),0,+3.1 (FF),0,0,32364,4438.5,,,top_closure.rst

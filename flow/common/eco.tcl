@@ -97,8 +97,10 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
 }
 repair_design -slew_margin $::env(FEP_ECO_SLEW_MARGIN) -cap_margin $::env(FEP_ECO_SLEW_MARGIN) -verbose
 
-# Buffers that still drive a net over the bar, mostly towards output ports,
-# take the next drive strength of their family.
+# Buffers that still drive a net over the bar less the margin, mostly
+# towards output ports, take the next drive strength of their family. The
+# new route moves such nets too: on the tile, an output under 130 ps before the
+# ECO came out at 136.4 ps without the margin.
 proc slew_misses {limit} {
   set misses {}
   foreach net [get_nets -hierarchical *] {
@@ -124,9 +126,24 @@ proc slew_misses {limit} {
 
 set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
 if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
+  # Output ports take at least a BUFx3. The new route of the whole tile took
+  # one output, under 117 ps before the ECO, to 136.4 ps behind its BUFx2.
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^BUFx2_(ASAP7_75t_[RLS]+)$} [[$inst getMaster] getName] -> flavour]} {
+        replace_cell [get_cells [$inst getName]] BUFx3_$flavour
+        utl::report "[$bterm getName]: [$inst getName] sized from BUFx2_$flavour to BUFx3_$flavour"
+      }
+    }
+  }
+
   for {set round 1} {$round <= 3} {incr round} {
     set sized 0
-    foreach miss [slew_misses $::env(FEP_ECO_DATA_SLEW)] {
+    foreach miss [slew_misses [expr {$::env(FEP_ECO_DATA_SLEW) * (1 - $::env(FEP_ECO_SLEW_MARGIN) / 100.0)}]] {
       lassign $miss net worst
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} {

@@ -1,0 +1,119 @@
+Top closure: route repair on the routed database
+================================================
+
+The first ``make signoff`` from a clean checkout (run top-route-repair,
+commit ``0a768a1``) failed ``fep_engine`` in routing, DRC, LVS and hold.
+This record takes the misses class by class on run top-route-eco: the top's
+route stage without any repair in it, then the route repair as an ECO stage
+on the routed database (``flow/common/eco.tcl``, flow variant ``repair``).
+Stages up to global routing are those of top-route-repair, unchanged by
+hash. The route stage of top-route-eco was taken from the router's output
+of the run at ``d0c40f2``, which the route stage without a repair produces
+from the same inputs at the same thread count; the clean ``make signoff``
+routes it again.
+
+Routing, DRC and LVS
+--------------------
+
+Sign-off of top-route-repair::
+
+    fail routing: 19796 markers (Min_Area, Corner_Spacing), no wire has a patch
+    fail drc: 27786 markers, V1.M2.EN.2 25594, M3.S.6 1892
+    fail lvs gds/wires: 5 wires of the database are missing from the GDS
+
+The route repair extracted the routed top in the router's session after the
+router's second call, and extraction drops the router's patches from the
+database. The fix moves the last repairs into a stage of their own that
+reads the routed database, extracts it in a child session, repairs, and
+routes again without extracting afterwards.
+
+The router, started afresh on the routed tile with its wires in place,
+stopped at 350 spacing markers after 64 passes. Most lie between the clock
+tree's wires, which carry a double-spacing rule, and the M1 and M2 rails.
+The router had also stopped twice at a pin that it found without an access
+point (DRT-1231), which the stage now survives by routing that net again.
+So the stage keeps every guide and routes every signal net again, as the
+flow's own route does. That route was clean on both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-repair
+     - top-route-eco
+   * - router markers after the route
+     - 0 in the router, 19,796 in sign-off
+     - 0 in the router
+   * - sign-off routing, DRC
+     - FAIL, FAIL
+     - see the sign-off table below
+   * - LVS, wires of the database missing from the GDS
+     - 5 on M2
+     - 0
+
+The five missing M2 wires were seen only in the database whose patches had
+been dropped. That database is no longer on hand, so their cause was not
+traced further; the GDS of top-route-eco holds every wire, via and pin of
+its database.
+
+Setup, hold and the repair's correlation
+----------------------------------------
+
+The route check of top-route-repair read its extraction once, without a
+corner, and saw +0.2 ps of hold where sign-off saw -0.4 ps. The ECO stage
+reads its extraction for each corner, again after the constraints.
+``make engine-repair-check`` times the final database the same way, and on
+top-route-eco it matches sign-off on the same endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - flow (ps)
+     - sign-off (ps)
+     - endpoint
+   * - setup, func, SS
+     - +14.7
+     - +14.66
+     - ``u_sweep/u_reduce/u_scale_low/product_sum[34]/D``
+   * - hold, func, SS
+     - +15.6
+     - +15.56
+     - ``u_dec_out/g_entry[1].data[14]/SI``
+   * - hold, func, FF
+     - +3.1
+     - +3.12
+     - ``u_queue/g_entry[2].data[32]/D``
+
+The repair judged the changed nets by placement estimate and reached +5.0 ps
+of hold there. After the new route the same paths came out at +3.1 ps, so
+the estimate is about 2 ps optimistic on repaired nets, and the hold target
+of 5 ps covers it.
+
+The repair found 123 hold misses on the extracted top, down to -22.9 ps with
+the clk inputs taken 25 ps early for flat timing (runs/flat_timing.rst,
+section Cause of the hold gap), and inserted 111 hold buffers. One clock pin
+over 60 ps at SS got a buffer of its own. No setup path was under its 10 ps
+margin.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top-route-repair (s)
+     - top-route-eco (s)
+   * - first detailed route
+     - 2,345
+     - 2,345 (same router output)
+   * - repair and second route
+     - 1,555, in the router's session
+     - 2,440 as a stage of its own, with extraction, final report and GDS
+
+The stage costs about 15 minutes more than the repair in the router's
+session, since it routes from guides rather than from the first route's
+wires. It gains a routed database that sign-off passes in routing and LVS,
+a repair that can be rerun alone from the routed database, and the stage
+that the second stepping's ECO uses on both levels.
