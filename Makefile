@@ -88,20 +88,25 @@ coverage-tile:
 # runs/signoff.csv.
 .PHONY: signoff signoff-tile signoff-engine signoff-tile-eco signoff-engine-eco project-checks
 
+# A level's sign-off alone records its figures; make signoff applies the
+# release bars too, under which an open item fails.
+SIGNOFF_FLAGS ?= --record -v
+signoff: export SIGNOFF_FLAGS = --release --record -v
+
 signoff-tile: tile-final
-	signoff run signoff/fep_tile.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_tile.log 2>&1; \
+	signoff run signoff/fep_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_tile.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_tile.log; exit $$status
 
 signoff-engine: engine-repair
-	signoff run signoff/fep_engine.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_engine.log 2>&1; \
+	signoff run signoff/fep_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_engine.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_engine.log; exit $$status
 
 signoff-tile-eco: tile-eco
-	signoff run signoff/fep_tile_eco.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_tile-eco.log 2>&1; \
+	signoff run signoff/fep_tile_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_tile-eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_tile-eco.log; exit $$status
 
 signoff-engine-eco: engine-eco
-	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) --record -v > build/signoff-fep_engine-eco.log 2>&1; \
+	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_engine-eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_engine-eco.log; exit $$status
 
 # The project's own scripts, with each one's fault run.
