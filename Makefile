@@ -88,25 +88,28 @@ coverage-tile:
 # runs/signoff.csv.
 .PHONY: signoff signoff-tile signoff-engine signoff-tile-eco signoff-engine-eco project-checks
 
-# A level's sign-off alone records its figures; make signoff applies the
-# release bars too, under which an open item fails.
-SIGNOFF_FLAGS ?= --record -v
-signoff: export SIGNOFF_FLAGS = --release --record -v
+# The first stepping's figures are in runs/signoff.csv, so its sign-off runs
+# under the release bars, which compare the figures with that record and fail
+# on any open item. The command writes a record only in a run without them,
+# so the second stepping's sign-off records its figures until they are
+# committed.
+SIGNOFF_FIRST ?= --release -v
+SIGNOFF_SECOND ?= --record -v
 
 signoff-tile: tile-final
-	signoff run signoff/fep_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_tile.log 2>&1; \
+	signoff run signoff/fep_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FIRST) > build/signoff-fep_tile.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_tile.log; exit $$status
 
 signoff-engine: engine-repair
-	signoff run signoff/fep_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_engine.log 2>&1; \
+	signoff run signoff/fep_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FIRST) > build/signoff-fep_engine.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_engine.log; exit $$status
 
 signoff-tile-eco: tile-eco
-	signoff run signoff/fep_tile_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_tile-eco.log 2>&1; \
+	signoff run signoff/fep_tile_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_SECOND) > build/signoff-fep_tile-eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_tile-eco.log; exit $$status
 
 signoff-engine-eco: engine-eco
-	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-fep_engine-eco.log 2>&1; \
+	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_SECOND) > build/signoff-fep_engine-eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_engine-eco.log; exit $$status
 
 # The project's own scripts, with each one's fault run.
@@ -129,6 +132,15 @@ signoff:
 	-@$(MAKE) --no-print-directory timed-signoff-engine-eco
 	-@$(MAKE) --no-print-directory timed-handoff
 	-@$(MAKE) --no-print-directory timed-project-checks
+
+# The second stepping under the release bars, once its figures are recorded
+# in runs/signoff.csv. The top's run reads the tile's, so they run in turn.
+.PHONY: release-second
+release-second:
+	signoff run signoff/fep_tile_eco.toml -j $(SIGNOFF_CORES) --release -v > build/release-fep_tile-eco.log 2>&1; \
+	  status=$$?; tail -3 build/release-fep_tile-eco.log; exit $$status
+	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) --release -v > build/release-fep_engine-eco.log 2>&1; \
+	  status=$$?; tail -3 build/release-fep_engine-eco.log; exit $$status
 
 .PHONY: tile-second
 tile-second:
