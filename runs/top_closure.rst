@@ -117,3 +117,39 @@ session, since it routes from guides rather than from the first route's
 wires. It gains a routed database that sign-off passes in routing and LVS,
 a repair that can be rerun alone from the routed database, and the stage
 that the second stepping's ECO uses on both levels.
+
+Hold after the new route (run release-1)
+----------------------------------------
+
+``make signoff`` in a clean clone (runs/make_signoff.rst) routed the top
+afresh instead of taking the router output of ``d0c40f2``, and its route
+repair started from a different layout: hold -18.7 ps against the flat
+overlay, setup +27.3 ps. The repair inserted 104 hold buffers and one
+clock-pin buffer and reported on estimated wires::
+
+    ECO repaired, on estimated wires for the changed nets: setup 14.3 ps, hold 5.1 ps
+
+Sign-off of that layout under the release bars failed one item, hold at FF
+in both modes, by 0.4 ps at one endpoint::
+
+    fail hold/func/FF: -0.000367 ns (at least 0), u_stream_out/g_entry[0].data[64]$_DFF_P_/QN to u_stream_out/g_entry[2].data[64]$_DFF_P_/SI; 1 of 8132 endpoints miss, by 0.000367 ns in all
+
+Setup was +9.8 ps at SS and hold +14.2 ps at SS; every other check passed.
+The flow's own timing of the same database (``make engine-repair-check``)
+gives the same endpoint at -0.4 ps, and its next nine endpoints between
++4.1 and +5.2 ps, so the flow and sign-off agree and the gap lies between
+the repair's estimate and the routed wires.
+
+The path is a scan link between two entries of the stream-out queue. Its
+capture flop is the one that the repair's clock-pin buffer serves
+(``eco_clock_pin_buffer_0``, 36.6 ps at FF), so the repair had placed a
+hold buffer (``hold9878``, ``BUFx2``) on the link. Both the link and the
+new clock net of the flop were judged by placement estimate, and after the
+new route of every signal net the endpoint lost 5.5 ps, where the other
+repaired endpoints lost about 1 ps. In run top-route-eco the loss was
+2 ps.
+
+The fix raises the route repair's hold margin from 5 to 10 ps (the top's
+configuration, section ECO), which covers the worst loss seen, 5.5 ps, with
+4.5 ps to spare. The second stepping's margin stays at 5 ps on top of its
+10 ps hold uncertainty until its own sign-off shows a need.

@@ -103,6 +103,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_ti
 # Both the first stepping's route repair and the second stepping's ECO run
 # flow/common/eco.tcl on the routed top. The margins cover the gap between
 # the estimate on the changed nets and the extraction after the new route.
+# The route repair's hold margin is 10 ps: in run release-1 its estimate
+# gave +5.1 ps and sign-off -0.4 ps at FF, on a scan link into a flop behind
+# the repair's own clock-pin buffer, where both the link and the new clock
+# net were estimated from placement (runs/top_closure.rst, section Hold
+# after the new route).
 export FEP_ECO_SETUP_MARGIN = 10
-export FEP_ECO_HOLD_MARGIN  = 5
+export FEP_ECO_HOLD_MARGIN  = $(if $(filter repair,$(FLOW_VARIANT)),10,5)
 export FEP_ECO_SLEW_MARGIN  = 10
