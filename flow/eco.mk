@@ -46,7 +46,7 @@ ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/fep_engine/eco
 ENGINE_ECO_LOGS = $(ENGINE_WORK)/logs/asap7/fep_engine/eco
 
 tile-eco: tile-final
-	$(call eco_stage,fep_tile,$(TILE_ORFS) FLOW_VARIANT=eco FEP_ECO_DATA_SLEW=$(ECO_DATA_SLEW),$(TILE_ECO_RESULTS),$(TILE_ECO_LOGS),$(TILE_CONFIG),$(TILE_RESULTS),constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc)
+	$(call eco_stage,fep_tile,$(TILE_ORFS) FLOW_VARIANT=eco FEP_ECO_DATA_SLEW=$(ECO_DATA_SLEW),$(TILE_ECO_RESULTS),$(TILE_ECO_LOGS),$(TILE_CONFIG),$(TILE_RESULTS),constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc constraints/fep_tile_eco_slew.sdc)
 
 tile-eco-abstract: $(TILE_ECO_VIEW_FILES)
 
@@ -57,7 +57,7 @@ $(TILE_ECO_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory tile-eco
 
 engine-eco: engine-repair $(TILE_ECO_VIEW_FILES)
-	$(call eco_stage,fep_engine,$(ENGINE_ORFS) TILE_VIEWS=$(TILE_ECO_VIEWS) FLOW_VARIANT=eco FEP_ECO_REPAIR_SDC=constraints/fep_engine_flat.sdc FEP_ECO_DATA_SLEW=$(ECO_DATA_SLEW),$(ENGINE_ECO_RESULTS),$(ENGINE_ECO_LOGS),$(ENGINE_CONFIG),$(REPAIR_RESULTS),constraints/fep_engine_func.sdc constraints/fep_engine_eco.sdc,$(TILE_ECO_VIEW_FILES) constraints/fep_engine_flat.sdc)
+	$(call eco_stage,fep_engine,$(ENGINE_ORFS) TILE_VIEWS=$(TILE_ECO_VIEWS) FLOW_VARIANT=eco FEP_ECO_REPAIR_SDC=constraints/fep_engine_flat.sdc FEP_ECO_DATA_SLEW=$(ECO_DATA_SLEW),$(ENGINE_ECO_RESULTS),$(ENGINE_ECO_LOGS),$(ENGINE_CONFIG),$(REPAIR_RESULTS),constraints/fep_engine_func.sdc constraints/fep_engine_eco.sdc constraints/fep_engine_eco_slew.sdc,$(TILE_ECO_VIEW_FILES) constraints/fep_engine_flat.sdc)
 
 # FLOW AGAINST SIGN-OFF
 # The flow's own timing of a final database, as the ECO reads it, for
@@ -75,6 +75,6 @@ engine-repair-check:
 tile-eco-check:
 	@mkdir -p $(TIMING_CHECK_WORK)
 	$(TILE_ORFS) FLOW_VARIANT=eco FEP_CHECK_DB=$(abspath $(TILE_ECO_RESULTS)/6_final.odb) FEP_CHECK_DIR=$(abspath $(TIMING_CHECK_WORK)) \
-	  FEP_CHECK_SDC='constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc' LOG_DIR=$(TIMING_CHECK_WORK) RUN_LOG_NAME_STEM=tile_eco \
+	  FEP_CHECK_SDC='constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc constraints/fep_tile_eco_slew.sdc' LOG_DIR=$(TIMING_CHECK_WORK) RUN_LOG_NAME_STEM=tile_eco \
 	  RUN_SCRIPT=flow/common/timing_check.tcl run > /dev/null
 	grep -A16 '^WORST' $(TIMING_CHECK_WORK)/tile_eco.log

@@ -22,7 +22,7 @@ ECO_OUT ?= $(ECO_WORK)/changes
 # ECO_SPEF stands for the corner.
 ECO_DB ?= build/signoff/fep_tile-eco/layout/final.odb
 ECO_SPEF ?= build/signoff/fep_tile-eco/parasitics/%.spef
-ECO_SDC ?= constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc
+ECO_SDC ?= constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc constraints/fep_tile_eco_slew.sdc
 ECO_CONFIG ?= flow/fep_tile/config.mk
 ECO_CORNERS ?= SS FF
 ECO_SLEW_BAR ?= 130
@@ -130,6 +130,6 @@ eco-checks:
 	  || status=1; \
 	$(MAKE) --no-print-directory check-data-slew || status=1; \
 	$(MAKE) --no-print-directory check-data-slew ECO_DB=$(ECO_ENGINE_RUN)/layout/final.odb \
-	  ECO_SPEF=$(ECO_ENGINE_RUN)/parasitics/%.spef ECO_SDC="constraints/fep_engine_func.sdc constraints/fep_engine_eco.sdc" \
+	  ECO_SPEF=$(ECO_ENGINE_RUN)/parasitics/%.spef ECO_SDC="constraints/fep_engine_func.sdc constraints/fep_engine_eco.sdc constraints/fep_engine_eco_slew.sdc" \
 	  ECO_CONFIG=flow/fep_engine/config.mk ECO_VIEWS=build/views-eco ECO_WORK=$(ECO_WORK)/fep_engine || status=1; \
 	exit $$status

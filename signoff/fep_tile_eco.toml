@@ -44,6 +44,10 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The second stepping's 130 ps bar on data nets is not in these constraints:
+# the timer holds propagated clock nets to a -data_path limit too, which
+# would bind the frozen tree. make check-data-slew measures it, and sign-off
+# judges the first stepping's 180 ps bar on every net.
 [[mode]]
 name = "func"
 sdc = ["constraints/fep_tile_func.sdc", "constraints/fep_tile_eco.sdc"]
