@@ -235,6 +235,7 @@ Findings of the first full sign-off run
 
 The first ``make signoff`` from a clean checkout (commit ``34f6b2f``) was
 read for faults that change the plan. Each finding has its run record.
+R5 and R6 come from the clean run release-1 over both steppings.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +281,25 @@ read for faults that change the plan. Each finding has its run record.
      - The specification's section Size gives the measured size by level
        and unit. Most of the difference is hold and repair buffers.
      - ``make size-table``
+   * - R5
+     - In the clean run release-1 the top's route repair met hold by its
+       estimate (+5.1 ps) and missed it after the new route of every
+       signal net (-0.4 ps at FF), on a scan link behind the repair's own
+       clock-pin buffer. Every net is routed again after the repair, so
+       nets that the repair did not touch change too.
+     - medium
+     - The route repair's hold margin rises from 5 to 10 ps, above the
+       worst loss seen (5.5 ps). Its run on the same routed top is in
+       runs/make_signoff.rst, section After the run.
+     - top sign-off run, runs/top_closure.rst
+   * - R6
+     - The second stepping's 130 ps bar on data nets, written as a
+       ``-data_path`` limit, bound three clock gates' output nets of the
+       frozen tree in sign-off's timer, which failed the top's ECO on six
+       clock pins (133 to 157 ps at SS).
+     - medium
+     - Sign-off's constraints keep the 10 ps hold uncertainty and the
+       first stepping's 180 ps bar; the 130 ps data bar is read by the
+       ECO stage and measured by the project's own transition check at
+       each corner, as the statement of work's ECO section foresees.
+     - ``make check-data-slew``, runs/eco.rst

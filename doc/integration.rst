@@ -46,7 +46,7 @@ draw their tracks from ``flow/common/tracks.tcl``, which keeps the
 platform's grid but starts the M6 tracks at 0.012 µm, as M4, instead of
 0.016 µm. The chip's grid must do the same, or the top's M6 pins fall off
 track. With that grid, the top placed in R0 with its origin on a multiple of
-0.192 µm has every pin on track. We have worked out the mirrored cases only
+0.192 µm has every pin on track. The mirrored cases are worked out only
 for the tile (Taffeta-FEP top floorplan note, section Tile pins and tracks).
 
 The top routes signals on M2 to M7 and carries power on M8 and M9. Its
@@ -102,9 +102,9 @@ are inside the register port and pass two-flop synchronizers, so the chip
 needs no relation between them.
 
 The top's tree reaches each tile's clock pin earlier than the spine's
-registers by about the tile's own insertion. We measured the arrivals on the
-first stepping's repaired top, before its sign-off, in one openroad session
-per corner, with the flow's Liberty, the platform's ``setRC.tcl``, the flow's
+registers by about the tile's own insertion. The arrivals below were
+measured on the first stepping's repaired top of run top-route-eco, in one
+openroad session per corner, with the flow's Liberty, the platform's ``setRC.tcl``, the flow's
 SPEF, the functional constraints and propagated clocks. The figures are
 rising-edge arrivals in ps from the block's clock pin, midway between early
 and late.
@@ -123,8 +123,8 @@ the ``clk`` mean is the reference of the port budgets. The mirrored tiles
 (``g_tile[1]`` and ``g_tile[3]``) get their clock about 15 ps before the
 others. The routed top before its route repair gave means within 1.2 ps of
 these, and sign-off of the earlier layout of run top-route-ports measured
-522.3, 387.2 and 310.7 ps for ``clk``. The figures of the released database
-are to be filled from the release run. The top's Liberty views carry its
+522.3, 387.2 and 310.7 ps for ``clk``, and sign-off of the repaired top of
+run release-1 (a new route of the same tree) 521.4, 386.0 and 309.4 ps. The top's Liberty views carry its
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
 and ``reg_clk``.
 
@@ -235,7 +235,7 @@ M8     horizontal  2.0 µm    10.8 µm  VDD 7.47 + 10.8 i, VSS 4.27 + 10.8 i
 M9     vertical    2.0 µm    10.8 µm  VDD 7.2 + 10.8 i, VSS 4.0 + 10.8 i
 =====  ==========  ========  =======  ====================================
 
-We take the bumps as 16 µm pads over M9 straps of their own rail
+The bumps are taken as 16 µm pads over M9 straps of their own rail
 (Taffeta-FEP specification, section Power):
 
 - ``VDD`` columns at x = 7.2 + 43.2 i µm and ``VSS`` columns at
@@ -301,7 +301,7 @@ the slow clock-to-output and hid hold misses at the level above. The views
 are written without the driving cell of the constraints, because
 ``write_timing_model`` counts the clock port's driving cell into every arc.
 
-The views carry no derate. We wrote the tile's slow view again from its
+The views carry no derate. The tile's slow view was written again from its
 final database with and without the constraints' ``set_timing_derate``
 lines. The arcs that both contain have the same values, and the run with
 the derates reproduced the delivered view exactly. The level above applies
@@ -387,23 +387,29 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-The first stepping's tile is signed off (run tile-route-freeze). Its top is
-not. Sign-off of run top-route-repair failed routing, DRC and LVS on
-dropped router patches, and hold by 0.4 ps at FF, and the fix has not run
-yet. The second stepping's ECO has not finished at either level, so its
-views do not exist yet.
+Run release-1 (runs/make_signoff.rst) built both steppings of both levels
+from a clean checkout. The first stepping's tile and the second stepping's
+tile pass sign-off, under the release bars as well. The first stepping's
+top missed hold at FF by 0.4 ps on one scan link; its route repair has been
+run again with a larger hold margin (runs/top_closure.rst, section Hold
+after the new route). The README's status table gives the state of each
+level and stepping and the run behind it. Views from a level that has not
+passed sign-off are for trial integration only.
 
 These figures are estimates or not yet final:
 
 - the timing views and figures that rest on the SRAMs' typical-only
   models,
 - the top's timing, which rests on the tile's abstract and Liberty,
-- the top's clock arrivals above, which were measured on a database that
-  has not yet been signed off,
+- the top's clock arrivals above, which were measured on the repaired top
+  of run top-route-eco, which passed sign-off, and not on the database
+  that is delivered,
 - the static drop, which rests on the assumed bump map, the specification's
   macro powers (1.6 mW for each 256x64 or 64x256, 0.9 mW for each 64x64)
   and the activity of the workload run,
-- hold across both levels at FF. Flat timing of top-route-repair gives
+- hold across both levels at FF. Flat timing of top-route-repair gave
   -10.8 ps at five of the top's own registers, because the tree reaches the
-  tiles' registers 20 to 50 ps before the spine's (run record Flat timing
-  across the levels).
+  tiles' registers 20 to 50 ps before the spine's. The top's repair now
+  takes its clk inputs 25 ps early, and flat timing of top-route-eco passed
+  at +1.4 ps (run record Flat timing across the levels); the tree itself
+  is not rebalanced.

@@ -37,24 +37,74 @@ What the stage does
 Tile
 ----
 
+Run tile-eco: ``make signoff`` in a clean clone (section Runs below), ECO
+stage on the tile of tile-route-freeze, whose rebuild in the same run gave
+the same figures as that run's record. Start figures are the first
+stepping's sign-off run judged against the second stepping's constraints;
+the flow's own line for the start is::
+
+    ECO start: setup 61.4 ps, hold 0.5 ps
+    ECO repaired, on estimated wires for the changed nets: setup 61.4 ps, hold 5.0 ps
+
+and the repair's lines::
+
+    [INFO RSZ-0034] Found 42 slew violations.
+    [INFO RSZ-0039] Resized 4 instances.
+    [INFO RSZ-0038] Inserted 37 buffers in 38 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 94 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 92 hold buffers.
+    [INFO DRT-0199]   Number of violations = 0.
+
 .. list-table:: ``fep_tile``, first stepping (start) against the second
    :header-rows: 1
 
    * - figure
      - start
      - second stepping
+     - source
    * - setup, func, SS
-     - +61.4 ps (flow)
-     - see below
+     - +60.8 ps
+     - +63.3 ps
+     - sign-off runs of ``fep_tile`` and ``fep_tile-eco``
+   * - hold, func, SS, 10 ps uncertainty
+     - +19.2 ps (+24.2 ps at 5 ps)
+     - +20.4 ps
+     - the same
    * - hold, func, FF, 10 ps uncertainty
-     - +0.5 ps (flow)
-     - see below
+     - +0.5 ps (+5.5 ps at 5 ps)
+     - +4.0 ps
+     - the same
    * - worst data-net transition, SS
      - 141.0 ps, 5 nets over 130 ps
-     - see below
-   * - cells added, moved
+     - 125.1 ps, none over
+     - ``make check-data-slew`` on each run's extraction
+   * - worst data-net transition, FF
+     - 122.7 ps, none over
+     - 98.0 ps, none over
+     - the same
+   * - cells added, removed, resized, moved
      -
-     - see below
+     - 129 (0.42%), 0, 156, 48 (0.15%)
+     - ``make check-eco-size``, sign-off's frozen figures
+   * - flops added
+     -
+     - 0
+     - the same
+   * - hold buffers, share of cell area
+     - 4.2%
+     - 4.35%
+     - ``make check-hold-share``
+
+The start's hold at 10 ps is its 5 ps figure less 5 ps, since the two runs
+differ only in that uncertainty. The sign-off run of ``fep_tile-eco`` gave
+SIGNOFF PASS with 29 checks passed, frozen among them (logic, clock tree,
+pins, pin order and outline), and the run under the release bars passed
+as well (section Runs).
+
+The worst data net at SS is now ``u_upper/macro_write_data[63]``, a write
+data pin of an SRAM driven from across the tile. The outputs that the new
+route had lengthened in attempt 2 sit under 120 ps behind their ``BUFx3``.
 
 Attempts on the tile:
 
@@ -68,13 +118,100 @@ Attempts on the tile:
    item, the transition of ``red_scale_low[10]`` at 136.4 ps (SS), an
    output that the new route had lengthened; hold at FF +3.9 ps.
 3. As 2, with the 10% margin on the sizing of buffers and every output port
-   at ``BUFx3`` or more.
+   at ``BUFx3`` or more: SIGNOFF PASS, the figures above.
 
 Top
 ---
 
-The top's ECO starts from the first stepping's repaired top and reads the
-tile's ECO views.
+Run top-eco (release-1): ECO stage on the first stepping's repaired top of
+release-1, reading the views of the tile's ECO. That repaired top failed
+its own sign-off by 0.4 ps of hold at FF (runs/top_closure.rst, section Hold
+after the new route), so this ECO starts from a layout that is not the
+first stepping's final one; the ECO on the repaired top with the larger
+repair margin is listed below. The flow's lines::
 
-Not run
--------
+    ECO start: setup 6.7 ps, hold -5.4 ps
+    [INFO RSZ-0034] Found 122 slew violations.
+    [INFO RSZ-0039] Resized 13 instances.
+    [INFO RSZ-0038] Inserted 195 buffers in 117 nets.
+    [INFO RSZ-0046] Found 214 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 202 hold buffers.
+    ECO repaired, on estimated wires for the changed nets: setup 13.4 ps, hold 5.0 ps
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its log lists 176 buffer sizings: output ports' buffers from ``BUFx2`` to
+``BUFx3``, and 42 buffers on nets still over 117 ps.
+
+.. list-table:: ``fep_engine``, first stepping (start) against the second
+   :header-rows: 1
+
+   * - figure
+     - start
+     - second stepping
+     - source
+   * - setup, func, SS
+     - +9.8 ps
+     - +9.2 ps
+     - sign-off runs of ``fep_engine`` and ``fep_engine-eco``
+   * - hold, func, SS, 10 ps uncertainty
+     - +9.2 ps (+14.2 ps at 5 ps)
+     - +17.3 ps
+     - the same
+   * - hold, func, FF, 10 ps uncertainty
+     - -5.4 ps (-0.4 ps at 5 ps)
+     - +2.3 ps
+     - the same
+   * - worst data-net transition, SS
+     - 149.7 ps, 32 nets over 130 ps
+     - 126.5 ps, none over
+     - ``make check-data-slew`` on each run's extraction
+   * - worst data-net transition, FF
+     - 129.0 ps, none over
+     - 99.4 ps, none over
+     - the same
+   * - worst clock-net transition, SS (frozen tree, 180 ps bar)
+     - 160.7 ps
+     - 157.3 ps
+     - the same
+   * - cells added, removed, resized, moved
+     -
+     - 397 (1.2%), 0, 156, 44 (0.14%)
+     - sign-off's frozen figures
+   * - flops added
+     -
+     - 0 (frozen logic and clock tree pass)
+     - the same
+
+The start's setup of +6.7 ps in the flow against +9.8 ps in sign-off comes
+from the tile's ECO views, which the flow reads and the first stepping's
+sign-off does not.
+
+Sign-off of ``fep_engine-eco`` gave SIGNOFF FAIL with 29 checks passed,
+frozen, slack, routing, DRC and LVS among them. It failed one check::
+
+    fail slew/func/SS: 6 pins over; worst clkbuf_0_u_stream_out/entry_clk[1]/A 0.1573 ns (at most 0.13), u_stream_out/g_entry[1].u_entry_gate/u_icg/GCLK 0.1562 ns (at most 0.13)
+
+and the same in the shift mode. The six pins are the outputs of three of
+the stream-out queue's clock gates (``ICGx1``) and the inputs of the root
+buffers that they drive: clock nets of the frozen tree, at 133 to 157 ps at
+SS, which the first stepping built under its 180 ps bar. The ECO's
+constraints give the 130 ps bar to data paths only
+(``set_max_transition 130 -data_path [all_clocks]``), and the project's
+transition check, which asks the same timer whether each driver is in the
+clock network, counts these nets as clock nets. The timer's limit check,
+which sign-off runs, holds their pins to the data-path bar all the same.
+So the data-only bar cannot be handed to sign-off through the constraints
+without binding the frozen tree, which is the case the statement of work's
+ECO section foresees: the project's own script measures it
+(``make check-data-slew``, 126.5 ps worst at SS, none over), and sign-off
+should judge the ECO against the first stepping's 180 ps bar, with the
+10 ps hold uncertainty. That split of the ECO constraints (hold uncertainty
+for sign-off and flow, the data bar for the flow and the project's check)
+is not yet made or run.
+
+Planned for the next run, and not run here:
+
+- the ECO constraints split as above, in both levels,
+- the top's ECO again on the repaired top with the 10 ps repair margin
+  (runs/top_closure.rst, section Hold after the new route), since the
+  second stepping must start from the first stepping's final top.

@@ -18,3 +18,6 @@ top-route-ports,fep_engine,ba8e3e7,16,GDS and full sign-off,-10.2 (SS),-16.8 (SS
 top-route-grid,fep_engine,2dab311,16,detailed routing (stopped: repaired nets left unrouted),+19.2 (SS),0,+4.2,0,,,,,,top_route.rst
 top-route-repair,fep_engine,0a768a1,16,GDS and full sign-off,+14.9 (SS),0,-0.4 (FF),0,27786,32307,4434.3,,0.88,top_route.rst
 top-route-eco,fep_engine,f8e8b4d,16,GDS and full sign-off (route repair as an ECO stage),+14.7 (SS),0,+3.1 (FF),0,0,32364,4438.5,,,top_closure.rst
+release-1-tile,fep_tile,0b2eb77 (started at 685bcb2),16,GDS and full sign-off under the release bars,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
+release-1-tile-eco,fep_tile,0b2eb77 (started at 685bcb2),16,ECO to GDS and full sign-off (recorded and under the release bars),+63.3 (SS),0,+4.0 (FF; 10 ps hold uncertainty),0,0,31183,4252.5,53.9,,eco.rst
+release-1-top,fep_engine,0b2eb77 (started at 685bcb2),16,GDS and full sign-off under the release bars: FAIL (hold at FF),+9.8 (SS),0,-0.4 (FF),0,0,32316,4435.2,78.6,,top_closure.rst

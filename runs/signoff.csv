@@ -15,6 +15,22 @@ fep_engine,setup_slack_ns,0.01466
 fep_engine,synth_cells,25776
 fep_engine,timed_endpoints,16670
 fep_engine,wire_length_um,280196
+fep_engine-eco,bench_credit_latency,5
+fep_engine-eco,bench_interval_end_cycles,246
+fep_engine-eco,bench_pairs_per_kcycle,1000
+fep_engine-eco,cell_area_um2,4479.06
+fep_engine-eco,core_area_um2,78277.6
+fep_engine-eco,die_area_um2,78545.5
+fep_engine-eco,excepted_endpoints,344
+fep_engine-eco,exceptions,10
+fep_engine-eco,hold_slack_ns,0.002338
+fep_engine-eco,max_delays_ns,1.176
+fep_engine-eco,period_ns,1.176
+fep_engine-eco,power_mw,124.829
+fep_engine-eco,setup_slack_ns,0.009248
+fep_engine-eco,synth_cells,25776
+fep_engine-eco,timed_endpoints,16670
+fep_engine-eco,wire_length_um,280602
 fep_tile,bench_credit_latency,5
 fep_tile,bench_interval_end_cycles,246
 fep_tile,bench_pairs_per_kcycle,1000
@@ -30,3 +46,18 @@ fep_tile,setup_slack_ns,0.060772
 fep_tile,synth_cells,28170
 fep_tile,timed_endpoints,16348
 fep_tile,wire_length_um,142511
+fep_tile-eco,bench_credit_latency,5
+fep_tile-eco,bench_interval_end_cycles,246
+fep_tile-eco,bench_pairs_per_kcycle,1000
+fep_tile-eco,cell_area_um2,4252.48
+fep_tile-eco,core_area_um2,13043.9
+fep_tile-eco,die_area_um2,13542
+fep_tile-eco,excepted_endpoints,0
+fep_tile-eco,exceptions,2
+fep_tile-eco,hold_slack_ns,0.003956
+fep_tile-eco,period_ns,1.176
+fep_tile-eco,power_mw,26.0138
+fep_tile-eco,setup_slack_ns,0.063308
+fep_tile-eco,synth_cells,28170
+fep_tile-eco,timed_endpoints,16348
+fep_tile-eco,wire_length_um,142741
