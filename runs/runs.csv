@@ -21,3 +21,4 @@ top-route-eco,fep_engine,f8e8b4d,16,GDS and full sign-off (route repair as an EC
 release-1-tile,fep_tile,0b2eb77 (started at 685bcb2),16,GDS and full sign-off under the release bars,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
 release-1-tile-eco,fep_tile,0b2eb77 (started at 685bcb2),16,ECO to GDS and full sign-off (recorded and under the release bars),+63.3 (SS),0,+4.0 (FF; 10 ps hold uncertainty),0,0,31183,4252.5,53.9,,eco.rst
 release-1-top,fep_engine,0b2eb77 (started at 685bcb2),16,GDS and full sign-off under the release bars: FAIL (hold at FF),+9.8 (SS),0,-0.4 (FF),0,0,32316,4435.2,78.6,,top_closure.rst
+top-repair-margin,fep_engine,77da5ad (on release-1's routed top),16,route repair with a 10 ps hold margin and full sign-off: FAIL (hold at TT and FF),+0.4 (SS),0,-5.6 (FF),0,0,32532,4450.9,,,top_closure.rst

@@ -153,3 +153,20 @@ The fix raises the route repair's hold margin from 5 to 10 ps (the top's
 configuration, section ECO), which covers the worst loss seen, 5.5 ps, with
 4.5 ps to spare. The second stepping's margin stays at 5 ps on top of its
 10 ps hold uncertainty until its own sign-off shows a need.
+
+The run with the 10 ps margin (top-repair-margin, commit ``77da5ad``, on a
+copy of release-1's routed top) inserted 291 hold buffers against 104 and
+reported on estimated wires::
+
+    ECO repaired, on estimated wires for the changed nets: setup 12.4 ps, hold 10.0 ps
+
+Its sign-off failed hold on the same endpoint, now worse: -2.2 ps at TT and
+-5.6 ps at FF, with setup at +0.4 ps at SS, and every other check passed.
+The flow's own timing of that database put the worst hold at FF at +4.6 ps
+on ``u_queue/g_entry[2].data[28]/D`` and did not list this endpoint among
+its worst, so here the flow and sign-off disagree by about 10 ps on the one
+path whose capture clock runs through the repair's clock-pin buffer, while
+in release-1 they agreed. Two attempts have missed this endpoint; the
+margin is not its cause. Still to trace: how each run times the clock net
+behind ``eco_clock_pin_buffer_0``, a net that the repair itself creates on
+the frozen-from-then tree and that the new route lays out again.

@@ -106,8 +106,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_ti
 # The route repair's hold margin is 10 ps: in run release-1 its estimate
 # gave +5.1 ps and sign-off -0.4 ps at FF, on a scan link into a flop behind
 # the repair's own clock-pin buffer, where both the link and the new clock
-# net were estimated from placement (runs/top_closure.rst, section Hold
-# after the new route).
+# net were estimated from placement. With 10 ps the same endpoint came out
+# at -5.6 ps in sign-off while the flow's check saw it above +4.6 ps, so the
+# margin is not the cause (runs/top_closure.rst, section Hold after the new
+# route).
 export FEP_ECO_SETUP_MARGIN = 10
 export FEP_ECO_HOLD_MARGIN  = $(if $(filter repair,$(FLOW_VARIANT)),10,5)
 export FEP_ECO_SLEW_MARGIN  = 10

@@ -1,0 +1,124 @@
+make signoff over both steppings
+================================
+
+Run release-1 is ``make signoff`` in a clean clone of the repository,
+with an empty build folder, on 2026-12-24. It built the first stepping of
+both levels, the route repair of the top, the second stepping's ECO of both
+levels, the four sign-off runs, the hand-off views and the project's own
+scripts. Threads were pinned: 6 for the tile's flow, 8 for the top's, 5 for
+each sign-off run.
+
+How the run went
+----------------
+
+The clone started at commit ``685bcb2``, whose ``make signoff`` passed both
+``--release`` and ``--record`` to every sign-off run. The command refuses
+that pair::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the tile's first sign-off stopped after 5 s. Commit ``0b2eb77`` changed
+only the sign-off targets of the Makefile: the first stepping, whose
+figures runs/signoff.csv already held, signs off under the release bars,
+and the second stepping records its figures in a run of its own. The clone
+was moved to ``0b2eb77`` while the top's flow ran. No flow stage reads the
+Makefile's sign-off targets, and every stage checks the hash of its own
+inputs, so the databases are those that ``0b2eb77`` builds. The tile's
+sign-off was then run again by ``make timed-signoff-tile SIGNOFF_CORES=3``
+beside the running ``make signoff``; every later step ran inside it.
+
+The release bars need each level's figures in runs/signoff.csv. For the
+second stepping, whose figures were first written in this run, two runs
+were started by hand in the same build: ``fep_tile-eco`` under the release
+bars once its recorded run had passed, and a recording run of
+``fep_engine-eco`` (``--out build/signoff-record/fep_engine-eco``) so that
+its run under the release bars could start before ``make signoff`` reached
+its own recording run.
+
+Later, for the second run listed under After the run, the clone's ECO
+constraints were replaced by those of commit ``74df1c4`` while ``make
+signoff`` was writing the hand-off views. The tile's ECO stage saw its
+inputs change and started again. ``make signoff`` was stopped there, the
+tile's constraints restored, the stage's hash file restored from a copy
+taken before, and the rest run by hand: ``make timed-project-checks`` and
+``make timed-handoff-tile-eco``. The hand-off views of the second
+stepping's top were not written, since the top's ECO constraints were in
+use by that run.
+
+So this is one ``make signoff`` from a clean checkout, but not at one
+commit from start to end, with one step run again by hand and its last
+steps run by hand. A run of
+``make signoff`` at one commit without a break is still to do, and stays
+listed in signoff/pending.
+
+Steps
+-----
+
+Times from ``build/signoff-times.txt``; the runs by hand are marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping
+     - 2,827 s
+     - netlist and figures equal to run tile-route-freeze
+   * - ``fep_tile`` sign-off, release bars (by hand, 3 threads)
+     - 3,596 s
+     - SIGNOFF PASS, 29 checks, figures equal to the record
+   * - ``fep_tile`` ECO and its views
+     - 2,136 s
+     - clean route, 92 hold buffers, 37 transition buffers
+   * - ``fep_tile-eco`` sign-off, recording
+     - 2,361 s
+     - SIGNOFF PASS, 29 checks
+   * - ``fep_tile-eco`` sign-off, release bars (by hand, 3 threads)
+     - 3,171 s
+     - SIGNOFF PASS, 30 checks
+   * - ``fep_engine`` to GDS and its route repair
+     - 6,083 s
+     - clean route, 104 hold buffers in the repair
+   * - ``fep_engine`` ECO
+     - 2,473 s
+     - clean route, 202 hold buffers, 195 transition buffers
+   * - ``fep_engine`` sign-off, release bars
+     - 3,781 s
+     - SIGNOFF FAIL: hold at FF -0.4 ps on one scan link, 29 checks passed
+       (runs/top_closure.rst, section Hold after the new route)
+   * - ``fep_engine-eco`` sign-off, recording
+     - 4,027 s
+     - SIGNOFF FAIL: six clock pins of the frozen tree held to the data
+       bar of 130 ps, 29 checks passed (runs/eco.rst, section Top)
+   * - hand-off views of both steppings
+     - not timed (stopped); 121 s for the second stepping's tile, by hand
+     - written for the first stepping at both levels and for the second stepping's tile, with its change list (333 rows); not for the second stepping's top
+   * - the project's own scripts and their fault runs
+     - 1,976 s, by hand
+     - every script and fault run passes but flat timing, which fails hold at FF by 0.4 ps in both modes on the top's own miss; SLVT 0.45% and 0.90%, hold buffers 4.21% and 4.93% (first stepping), 4.35% and 5.21% (second), total IR 1.99% and 2.11%
+
+The run under the release bars of ``fep_engine-eco`` was not made, since
+its recorded run failed.
+
+After the run
+-------------
+
+Two runs outside ``make signoff``, each on databases of this build, test
+the fixes for its two misses:
+
+- run top-repair-margin: the top's route repair again from the same routed
+  top with a hold margin of 10 ps (commit ``77da5ad``), in a copy of the
+  build, then its sign-off with ``--record``: SIGNOFF FAIL with 28 checks passed: setup +0.4 ps at SS, and hold at
+  TT (-2.2 ps) and FF (-5.6 ps) on the same scan link as before. The flow's
+  own timing of this database (``make engine-repair-check``) gave +4.6 ps as
+  the worst hold at FF, on another endpoint, so on this run flow and
+  sign-off disagree by about 10 ps at this endpoint, where in release-1 they
+  agreed; the cause is not yet traced (runs/top_closure.rst)
+- the sign-off of release-1's top ECO again with the 130 ps data bar taken
+  out of sign-off's constraints (commit ``74df1c4``), ``--out
+  build/signoff-split/fep_engine-eco``: still running at the time of this record; its result is not recorded
+  here
+
+The top's ECO on the new repaired top has not run to sign-off; its flow
+run was stopped so that the two runs above had the cores.

@@ -12,63 +12,67 @@ times, and the top `fep_engine`.
 
 <img src="doc/images/fep_engine_route.png" width="360" alt="fep_engine after routing">
 
-`fep_engine` after detailed routing and its route repair (run top-route-eco): the four tiles in the corners, the
+`fep_engine` after detailed routing and its route repair (run release-1): the four tiles in the corners, the
 spine between them with the frame banks at its ends, and the pair link and
 the output links crossing the west and east channels. The routed tile is in
 [doc/images/fep_tile_route.png](doc/images/fep_tile_route.png).
 
-**Not signed off.** The first stepping passes `signoff` at both levels on
-the databases in the build cache: `fep_tile` (run tile-route-freeze,
-SIGNOFF PASS) and `fep_engine` (run top-route-eco, commit `f8e8b4d`, SIGNOFF PASS,
-29 checks), and flat timing across both passes in both modes at
-SS and FF. The design counts as signed off only once one `make signoff` from
-a clean checkout passes every level of both steppings, which has not run
-yet. The second stepping (hold and transition ECO) is built for the tile
-and under way for the top. RTL freeze is at commit `1bf0e12`.
+**Not signed off; release 1.0 is not declared.** Run release-1, one
+`make signoff` from a clean checkout on 2026-12-24
+([runs/make_signoff.rst](runs/make_signoff.rst)), built both steppings of
+both levels. Its state by level and stepping:
+
+| level | first stepping | second stepping (hold and transition ECO) |
+|---|---|---|
+| `fep_tile` | SIGNOFF PASS under the release bars (release-1, commit `0b2eb77`) | SIGNOFF PASS, recorded and under the release bars (release-1, commit `0b2eb77`) |
+| `fep_engine` | release-1: SIGNOFF FAIL, hold at FF -0.4 ps on one scan link, every other check passed. The route repair again with a 10 ps hold margin (run top-repair-margin, commit `77da5ad`): SIGNOFF FAIL, the same endpoint at -5.6 ps (FF) and -2.2 ps (TT), setup +0.4 ps | release-1, ECO of that failing top: SIGNOFF FAIL only on six clock pins of the frozen tree held to the 130 ps data bar; setup +9.2 ps, hold +2.3 ps at FF with 10 ps uncertainty, 397 cells added (1.2%). Its sign-off without the data bar in the constraints (commit `74df1c4`) was still running at this commit |
+
+Release-1 started at commit `685bcb2`, whose sign-off targets the command
+refused, and finished at `0b2eb77`, which changed only those targets; the
+tile's first sign-off was run again by hand. One uninterrupted
+`make signoff` at a single commit, with every level passing, is still to
+do. RTL freeze is at commit `1bf0e12`.
 
 ## Targets and results
 
 Figures come from the runs named in [runs/runs.csv](runs/runs.csv) and
-[runs/signoff.csv](runs/signoff.csv). Tile figures are from the full
-`signoff` run of tile-route-freeze (layout of commit `1bf0e12`,
-[runs/tile_cts.rst](runs/tile_cts.rst)), which `make signoff` at commit
-`0a768a1` rebuilt identically. Top figures are from the full `signoff` run
-of top-route-eco: the layout of `make engine-repair` at commit `f8e8b4d`,
-signed off at commit `f8e8b4d` with the pending list of this commit
-([runs/top_closure.rst](runs/top_closure.rst)). All runs have the RTL of
-`1bf0e12`. The SRAMs have typical-only Liberty with a 10% derate, so every
-timing figure through them is an estimate.
+[runs/signoff.csv](runs/signoff.csv). Unless a row says otherwise, they are
+from the sign-off runs of release-1 (layout built by `make signoff` at
+commits `685bcb2` and `0b2eb77`, which build the same databases). All runs
+have the RTL of `1bf0e12`. The SRAMs have typical-only Liberty with a 10%
+derate, so every timing figure through them is an estimate.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | at least 999 pairs per 1,000 cycles | 1000 | testbench `+test=workload` (`make function`) |
-| interval end | at most 320 cycles | 246 | testbench `+test=workload` |
-| credit latency outside backpressure | at most 5 cycles | 5 | testbench, every word |
-| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | tile-route-freeze, top-route-eco |
-| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | tile-route-freeze, top-route-eco |
-| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | tile-route-freeze, top-route-eco, [runs/mutants.rst](runs/mutants.rst) |
-| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | tile-route-freeze |
-| tile hold, SS and FF | no negative slack | +24.2 ps (SS), +5.5 ps (FF) | tile-route-freeze |
-| tile transition | at most 180 ps | worst 141 ps | tile-route-freeze |
-| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | tile-route-freeze |
-| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | tile-route-freeze |
-| tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | tile-route-freeze |
-| top setup, SS | no negative slack | +14.7 ps | top-route-eco |
-| top hold, SS and FF | no negative slack | +15.6 ps (SS), +3.1 ps (FF); the flow's own timing of the same database agrees to 0.1 ps | top-route-eco, `make engine-repair-check` |
-| top clock transition, TT | at most 60 ps | pass, worst 45.6 ps | top-route-eco |
-| top IR drop | 2.0% (the top's share of 3%) | 1.29% (VSS), 1.07% (VDD), [runs/top_ir.rst](runs/top_ir.rst) | top-route-eco |
-| top DRC, LVS, routing | clean | clean: 0 router markers, 0 judged DRC markers, every wire of the database in the GDS | top-route-eco |
-| top RTL comparison | every register proved | pass | top-route-eco |
-| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | top-route-eco |
-| flat timing across both levels | no negative slack, both modes, SS and FF | pass: setup +14.7 ps (SS), hold +1.4 ps (FF) inside a tile, +2.3 ps on the spine | `make flat-timing` on tile-route-freeze and top-route-eco, [runs/flat_timing.rst](runs/flat_timing.rst) |
-| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | `make check-ir-total` on tile-route-freeze and top-route-repair |
-| SLVT share | at most 35% of cells | 0.45% (tile), 0.88% (top) | `make check-slvt`, top-route-repair |
-| hold buffers | under 8% of cell area (second stepping) | 4.2% (tile), 4.9% (top) | `make check-hold-share`, top-route-repair |
-| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,580 placed (4 x 31,054 in the tiles, 32,364 in the top), 128,063 with buffers and ties aside; the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | tile-route-freeze, top-route-eco |
-| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | `make reset-x reset-x-fault` |
-| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each; the fault runs fail as they must | `make scan-shift scan-shift-fault` on both final netlists |
-| second stepping: hold uncertainty 10 ps, data transition 130 ps, 3% added, 2% moved, no flop | statement of work, section ECO | tile: 129 cells added (0.42%), 48 moved (0.15%), no flop, hold buffers 4.35%; its sign-off is running. Top: ECO running ([runs/eco.rst](runs/eco.rst)) | tile-eco, `make check-eco-size check-hold-share` |
-| `make signoff` from a clean checkout | every level of both steppings, with times | not yet run with the ECO stages; the last clean run (commit `0a768a1`) is in [runs/top_route.rst](runs/top_route.rst), section make signoff | |
+| target | specification | first stepping | second stepping | run |
+|---|---|---|---|---|
+| throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | testbench `+test=workload` (`make function`) |
+| interval end | at most 320 cycles | 246 | same RTL | testbench `+test=workload` |
+| credit latency outside backpressure | at most 5 cycles | 5 | same RTL | testbench, every word |
+| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the tile's final netlist and the top's (release-1) | release-1 |
+| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-1 |
+| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-1, [runs/mutants.rst](runs/mutants.rst) |
+| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +63.3 ps | release-1 |
+| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +20.4 ps (SS), +4.0 ps (FF) | release-1 |
+| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 125.1 ps at SS, none over 130 | release-1, `make check-data-slew` |
+| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-1 |
+| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-1 |
+| tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | clean, proved | release-1 |
+| tile ECO size | at most 3% added, 2% moved, no flop | | 129 added (0.42%), 48 moved (0.15%), 0 flops | release-1, `make check-eco-size` |
+| top setup, SS | no negative slack | +9.8 ps | +9.2 ps | release-1 |
+| top hold, SS and FF | no negative slack | +14.2 ps (SS), **-0.4 ps (FF)** | +17.3 ps (SS), +2.3 ps (FF), with 10 ps hold uncertainty | release-1 |
+| top clock transition, TT | at most 60 ps | worst 43.3 ps | worst 43.2 ps | release-1 |
+| top data transition | 180 ps (first), 130 ps on data nets (second) | worst data net 149.7 ps at SS | worst data net 126.5 ps at SS, none over 130; clock nets of the frozen tree up to 157.3 ps under their 180 ps bar | release-1, `make check-data-slew` |
+| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-1, [runs/top_ir.rst](runs/top_ir.rst) |
+| top DRC, LVS, routing | clean | clean | clean | release-1 |
+| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-1 |
+| top ECO size | at most 3% added, 2% moved, no flop | | 397 added (1.2%), 44 moved (0.14%), 0 flops | release-1, `make check-eco-size` |
+| flat timing across both levels | no negative slack, both modes, SS and FF | release-1: pass at SS in both modes; at FF hold -0.4 ps in both modes, the top's own miss on the same scan link; the fault runs fail as they must | not run | `make flat-timing` |
+| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS), release-1 | | `make check-ir-total` |
+| SLVT share | at most 35% of cells | 0.45% (tile), 0.90% (top), release-1 | | `make check-slvt` |
+| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 4.93% (top), release-1 | 4.35% (tile), 5.21% (top), release-1 | `make check-hold-share` |
+| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,532 placed (4 x 31,054 in the tiles, 32,316 in the top), 128,063 with buffers and ties aside; the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | | release-1 |
+| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | `make reset-x reset-x-fault` |
+| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass on release-1: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | `make scan-shift scan-shift-fault` on both final netlists |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-1: see the status table above and [runs/make_signoff.rst](runs/make_signoff.rst) | | release-1 |
 
 ## What is closed and what is open
 
@@ -83,9 +87,12 @@ Closed:
 - Reference model and self-checking testbench in [tb/](tb/), eleven runs.
 - Constraints of both levels and modes in [constraints/](constraints/), and
   the second stepping's additions.
-- The first stepping at both levels: routed, with GDS, and passing every
-  `signoff` check on the build cache's databases; the top's last fixes are
-  an ECO stage on its routed database ([runs/top_closure.rst](runs/top_closure.rst)).
+- Both steppings of both levels built by one `make signoff` from a clean
+  checkout (run release-1, [runs/make_signoff.rst](runs/make_signoff.rst)),
+  with the top's last fixes as an ECO stage on its routed database
+  ([runs/top_closure.rst](runs/top_closure.rst)) and the second stepping
+  as an ECO of the first ([runs/eco.rst](runs/eco.rst)).
+- `fep_tile`, both steppings: SIGNOFF PASS, under the release bars too.
 - Flat timing across both levels, after the cause of its hold gap was found
   ([runs/flat_timing.rst](runs/flat_timing.rst), section Cause of the hold gap).
 - The scan test protocol, applied and asserted in the scan shift simulation.
@@ -96,9 +103,21 @@ Closed:
 
 Open, listed in [signoff/pending](signoff/pending):
 
-- sign-off of the second stepping at both levels,
-- one `make signoff` from a clean checkout over both steppings, then
-  release 1.0.
+- `fep_engine`, first stepping: release-1 missed hold at FF by 0.4 ps on one
+  scan link. The route repair's hold margin is now 10 ps; with it the same endpoint came out at -5.6 ps in sign-off while the flow's own timing saw it above +4.6 ps. Two attempts have missed it; the cause, in how the clock net behind the repair's clock-pin buffer is timed, is not yet traced ([runs/top_closure.rst](runs/top_closure.rst)).
+- `fep_engine`, second stepping: release-1's sign-off failed only because
+  the timer held six clock pins of the frozen tree to the 130 ps data bar.
+  That bar has left sign-off's constraints and is measured by `make
+  check-data-slew` (the statement of work's ECO section foresees this);
+  its sign-off without the bar was still running at this commit. The top's ECO must also be run again on the top repaired
+  with the new margin.
+- one `make signoff` at a single commit, without a break, in which every
+  level of both steppings passes; then `signoff run --release` on all four
+  configurations and release 1.0.
+
+The second stepping's 130 ps data-net bar is a target that `signoff` can't
+express without binding the frozen clock tree, so the project's own
+`make check-data-slew` measures it at each level and corner.
 
 Weaknesses found and not fixed:
 
@@ -132,6 +151,7 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 | `make tile-eco engine-eco` | the second stepping: the ECO stage on each level's first-stepping database |
 | `make handoff` | database, GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level and stepping under `build/handoff/first` and `build/handoff/second`, with the ECO change lists |
 | `make signoff` | both steppings of both levels from a clean checkout to GDS, `signoff` on all four, the hand-off views and the project's own scripts |
+| `make release-second` | the second stepping's sign-off at both levels under the release bars, once its figures are recorded |
 | `make eco-checks eco-checks-fault` | the second stepping's own checks: cells added and moved, flops added, hold-buffer share and data-net transitions |
 | `make engine-repair-check` | the flow's own timing of the repaired top, to compare with sign-off |
 | `make size-table` | the size tables of the specification from the netlists |
