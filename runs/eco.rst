@@ -207,11 +207,12 @@ ECO section foresees: the project's own script measures it
 should judge the ECO against the first stepping's 180 ps bar, with the
 10 ps hold uncertainty. That split of the ECO constraints (hold uncertainty
 for sign-off and flow, the data bar for the flow and the project's check)
-is not yet made or run.
+is made in commit ``74df1c4``. Sign-off of the same ECO'd top with those
+constraints (``--out build/signoff-split/fep_engine-eco``) gave SIGNOFF
+PASS with 30 checks passed, electrical among them.
 
 Planned for the next run, and not run here:
 
-- the ECO constraints split as above, in both levels,
 - the top's ECO again on the repaired top with the 10 ps repair margin
   (runs/top_closure.rst, section Hold after the new route), since the
   second stepping must start from the first stepping's final top.

@@ -117,8 +117,9 @@ the fixes for its two misses:
   agreed; the cause is not yet traced (runs/top_closure.rst)
 - the sign-off of release-1's top ECO again with the 130 ps data bar taken
   out of sign-off's constraints (commit ``74df1c4``), ``--out
-  build/signoff-split/fep_engine-eco``: still running at the time of this record; its result is not recorded
-  here
+  build/signoff-split/fep_engine-eco``: SIGNOFF PASS with 30 checks passed, electrical among them, and its
+  figures recorded; the data nets' 130 ps bar is met by ``make
+  check-data-slew`` (126.5 ps worst at SS)
 
 The top's ECO on the new repaired top has not run to sign-off; its flow
 run was stopped so that the two runs above had the cores.

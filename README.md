@@ -25,7 +25,7 @@ both levels. Its state by level and stepping:
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
 | `fep_tile` | SIGNOFF PASS under the release bars (release-1, commit `0b2eb77`) | SIGNOFF PASS, recorded and under the release bars (release-1, commit `0b2eb77`) |
-| `fep_engine` | release-1: SIGNOFF FAIL, hold at FF -0.4 ps on one scan link, every other check passed. The route repair again with a 10 ps hold margin (run top-repair-margin, commit `77da5ad`): SIGNOFF FAIL, the same endpoint at -5.6 ps (FF) and -2.2 ps (TT), setup +0.4 ps | release-1, ECO of that failing top: SIGNOFF FAIL only on six clock pins of the frozen tree held to the 130 ps data bar; setup +9.2 ps, hold +2.3 ps at FF with 10 ps uncertainty, 397 cells added (1.2%). Its sign-off without the data bar in the constraints (commit `74df1c4`) was still running at this commit |
+| `fep_engine` | release-1: SIGNOFF FAIL, hold at FF -0.4 ps on one scan link, every other check passed. The route repair again with a 10 ps hold margin (run top-repair-margin, commit `77da5ad`): SIGNOFF FAIL, the same endpoint at -5.6 ps (FF) and -2.2 ps (TT), setup +0.4 ps | release-1, ECO of that failing top: SIGNOFF FAIL only on six clock pins of the frozen tree held to the 130 ps data bar; setup +9.2 ps, hold +2.3 ps at FF with 10 ps uncertainty, 397 cells added (1.2%). Its sign-off without the data bar in the constraints (commit `74df1c4`): SIGNOFF PASS, 30 checks; the data bar is met by `make check-data-slew` |
 
 Release-1 started at commit `685bcb2`, whose sign-off targets the command
 refused, and finished at `0b2eb77`, which changed only those targets; the
@@ -109,7 +109,7 @@ Open, listed in [signoff/pending](signoff/pending):
   the timer held six clock pins of the frozen tree to the 130 ps data bar.
   That bar has left sign-off's constraints and is measured by `make
   check-data-slew` (the statement of work's ECO section foresees this);
-  its sign-off without the bar was still running at this commit. The top's ECO must also be run again on the top repaired
+  with the split, sign-off of the same ECO'd top passes (SIGNOFF PASS, 30 checks). The top's ECO must also be run again on the top repaired
   with the new margin.
 - one `make signoff` at a single commit, without a break, in which every
   level of both steppings passes; then `signoff run --release` on all four
