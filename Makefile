@@ -118,20 +118,31 @@ project-checks:
 	  eco-checks eco-checks-fault
 
 # Both steppings of every level from a clean checkout to GDS, the hand-off
-# views, the four sign-off runs and the project's own scripts. The tile's
-# sign-off and ECO run beside the top's flow, and the top's sign-off beside
-# its ECO. A level's sign-off never runs beside another that it reads. Misses
-# do not stop the later steps, and build/signoff-times.txt keeps each step's
-# time.
+# views, the four sign-off runs and the project's own scripts. After the
+# tile, each step starts once the steps that it reads have ended: the tile's
+# sign-off, ECO and ECO sign-off run in turn beside the top's flow; the top's
+# sign-off follows the tile's and runs beside the top's ECO; the top ECO's
+# sign-off follows the tile ECO's. A level's sign-off never runs beside
+# another that it reads. Misses do not stop the later steps, and
+# build/signoff-times.txt keeps each step's time.
 signoff:
 	@mkdir -p build
 	@rm -f build/signoff-times.txt
 	@$(MAKE) --no-print-directory timed-tile-final
-	-@$(MAKE) --no-print-directory -j 2 timed-engine-repair timed-tile-second
-	-@$(MAKE) --no-print-directory -j 2 timed-engine-eco timed-signoff-engine
-	-@$(MAKE) --no-print-directory timed-signoff-engine-eco
-	-@$(MAKE) --no-print-directory timed-handoff
-	-@$(MAKE) --no-print-directory timed-project-checks
+	-@$(MAKE) --no-print-directory -j 4 signoff-steps
+
+SIGNOFF_STEPS = engine-repair signoff-tile tile-eco-abstract signoff-tile-eco signoff-engine engine-eco \
+  signoff-engine-eco handoff project-checks
+.PHONY: signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+step-tile-eco-abstract: step-signoff-tile
+step-signoff-tile-eco: step-tile-eco-abstract
+step-signoff-engine: step-engine-repair step-signoff-tile
+step-engine-eco: step-engine-repair step-tile-eco-abstract
+step-signoff-engine-eco: step-engine-eco step-signoff-tile-eco
+step-handoff step-project-checks: step-engine-eco
+$(addprefix step-,$(SIGNOFF_STEPS)):
+	-@$(MAKE) --no-print-directory timed-$(patsubst step-%,%,$@)
 
 # The second stepping under the release bars, once its figures are recorded
 # in runs/signoff.csv. The top's run reads the tile's, so they run in turn.
@@ -141,12 +152,6 @@ release-second:
 	  status=$$?; tail -3 build/release-fep_tile-eco.log; exit $$status
 	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) --release -v > build/release-fep_engine-eco.log 2>&1; \
 	  status=$$?; tail -3 build/release-fep_engine-eco.log; exit $$status
-
-.PHONY: tile-second
-tile-second:
-	-@$(MAKE) --no-print-directory timed-signoff-tile
-	-@$(MAKE) --no-print-directory timed-tile-eco-abstract
-	-@$(MAKE) --no-print-directory timed-signoff-tile-eco
 
 timed-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $*; status=$$?; \

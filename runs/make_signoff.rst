@@ -111,10 +111,11 @@ the fixes for its two misses:
   top with a hold margin of 10 ps (commit ``77da5ad``), in a copy of the
   build, then its sign-off with ``--record``: SIGNOFF FAIL with 28 checks passed: setup +0.4 ps at SS, and hold at
   TT (-2.2 ps) and FF (-5.6 ps) on the same scan link as before. The flow's
-  own timing of this database (``make engine-repair-check``) gave +4.6 ps as
-  the worst hold at FF, on another endpoint, so on this run flow and
-  sign-off disagree by about 10 ps at this endpoint, where in release-1 they
-  agreed; the cause is not yet traced (runs/top_closure.rst)
+  own timing of this database (``make engine-repair-check``) gives the same
+  endpoint at -5.6 ps at FF; an earlier version of this record said that the
+  flow saw +4.6 ps there, which was the second line of its list, misread.
+  The cause is traced in runs/top_closure.rst, section Clock pins far from
+  their driver
 - the sign-off of release-1's top ECO again with the 130 ps data bar taken
   out of sign-off's constraints (commit ``74df1c4``), ``--out
   build/signoff-split/fep_engine-eco``: SIGNOFF PASS with 30 checks passed, electrical among them, and its

@@ -162,11 +162,57 @@ reported on estimated wires::
 
 Its sign-off failed hold on the same endpoint, now worse: -2.2 ps at TT and
 -5.6 ps at FF, with setup at +0.4 ps at SS, and every other check passed.
-The flow's own timing of that database put the worst hold at FF at +4.6 ps
-on ``u_queue/g_entry[2].data[28]/D`` and did not list this endpoint among
-its worst, so here the flow and sign-off disagree by about 10 ps on the one
-path whose capture clock runs through the repair's clock-pin buffer, while
-in release-1 they agreed. Two attempts have missed this endpoint; the
-margin is not its cause. Still to trace: how each run times the clock net
-behind ``eco_clock_pin_buffer_0``, a net that the repair itself creates on
-the frozen-from-then tree and that the new route lays out again.
+The flow's own timing of that database (``make engine-repair-check``) lists
+the same endpoint first, at -5.6 ps at FF, so the flow and sign-off agree.
+An earlier version of this record said that the flow saw +4.6 ps there; that
+figure is the second endpoint of the list, misread. Two attempts have missed
+this endpoint, and the margin is not its cause.
+
+Clock pins far from their driver
+--------------------------------
+
+Probes on the databases of top-repair-margin, each a session of its own:
+
+- Sign-off's FF extraction, read into a session set up as the flow's
+  check, gives the endpoint at -5.63 ps, as sign-off does. The flow's own
+  extraction of the same database matches sign-off's net for net: 33,335
+  nets, equal total capacitance and resistance on every one. Timer and
+  parasitics agree; the loss lies between the repair's estimate and the
+  routed wires.
+- Clock arrival at FF of every register clock pin, before the repair
+  (routed top, extracted) and after it (repaired and routed again,
+  extracted): 3,759 of 3,760 pins moved by -2.7 to +1.7 ps, spread 0.7 ps,
+  from the new route of every net. The one pin behind the repair's
+  clock-pin buffer arrived 10.2 ps later.
+- Hold at FF of the 5,230 endpoints that had 10 to 50 ps before the repair:
+  +0.4 ps on average after the new route, spread 2.7 ps, worst -10.2 ps
+  (``u_queue/g_entry[5].data[23]/D``, from +22.1 to +12.0 ps). Apart from
+  the buffered flop, the worst endpoint after the new route was +4.65 ps
+  (``u_queue/g_entry[2].data[28]/D``, -0.95 ps before the repair).
+- The buffered flop, ``u_stream_out/g_entry[2].data[64]``, sits 64.6 um from
+  its leaf buffer, where the leaf's other seven sinks lie within 15 um.
+  At SS its clock pin was 84.1 ps on the extraction and 49.5 ps on the
+  placement estimate, under the tree stage's 75 ps bar. Over all 3,760
+  clock pins the extraction runs 2% above the estimate at the median and 14%
+  at the 99th percentile; this pin is the one outlier, at 70% above.
+- Only three clock pins lie beyond 48 um from their driver: bit 64 of each
+  of the three stream-out entries, at 64.6 to 70.2 um.
+
+So the tree leaves three registers on long single branches of their leaf
+nets, the estimate misjudges one of them, and the route repair buffers it
+on the routed top. The repair then times the new clock nets and the hold
+buffer on the scan link into that flop by estimate, and after the new
+route the flop's hold came out 15.6 ps short of the repair's figure (10 ps
+margin) in top-repair-margin and 5.5 ps short in release-1 (5 ps margin).
+
+The fix (attempt 3) takes the clock change out of the route repair. The
+tree stage buffers, besides every clock pin over 75 ps on the estimate,
+every clock pin farther than 55 um from its net's driver
+(``FEP_CLOCK_PIN_DISTANCE``; on the tree of release-1 this catches the
+three bit-64 registers and nothing else), so the buffers and their nets are
+routed and extracted before the repair reads them. The repair's own
+clock-pin step stays as a guard, and its log says if it buffers anything.
+The repair keeps its 10 ps hold target, which covers the spread measured
+above, and writes its estimate of the worst 30 hold endpoints at each
+corner (``6_eco_hold_estimate.rpt``) for comparison with the routed figures
+of ``make engine-repair-check``.

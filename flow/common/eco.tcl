@@ -178,6 +178,18 @@ repair_timing -setup -hold -setup_margin $::env(FEP_ECO_SETUP_MARGIN) -hold_marg
 
 report_state "repaired, on estimated wires for the changed nets"
 
+# The worst hold endpoints on this estimate, for comparison with the same
+# endpoints after the new route (make engine-repair-check, tile-eco-check).
+set estimate_report $::env(REPORTS_DIR)/6_eco_hold_estimate.rpt
+file delete $estimate_report
+foreach corner $::env(CORNERS) {
+  set channel [open $estimate_report a]
+  puts $channel "WORST hold $corner"
+  close $channel
+  report_checks -path_delay min -corner $corner -group_path_count 30 -endpoint_path_count 1 \
+    -format end -digits 1 >> $estimate_report
+}
+
 # PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move.
 set changed_insts {}

@@ -29,7 +29,7 @@ foreach corner $::env(CORNERS) {
 foreach corner $::env(CORNERS) {
   foreach {check delay} {setup max hold min} {
     utl::report "WORST $check $corner"
-    report_checks -path_delay $delay -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+    report_checks -path_delay $delay -corner $corner -group_path_count 30 -endpoint_path_count 1 \
       -format end -digits 1
   }
 }

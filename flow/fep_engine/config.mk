@@ -80,6 +80,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export PRE_CTS_TCL            = flow/common/cts_pre.tcl
 export POST_CTS_TCL           = $(ENGINE_DIR)/cts_post.tcl
 export FEP_CLOCK_PIN_SLEW     = 75
+# Clock pins farther than this from their net's driver get a buffer of their
+# own too (flow/fep_engine/clock_pins.tcl): in release-1 three registers sat
+# 65 to 70 um out and every other sink within 48 um.
+export FEP_CLOCK_PIN_DISTANCE = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 10
@@ -102,14 +106,16 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_ti
 # ECO
 # Both the first stepping's route repair and the second stepping's ECO run
 # flow/common/eco.tcl on the routed top. The margins cover the gap between
-# the estimate on the changed nets and the extraction after the new route.
-# The route repair's hold margin is 10 ps: in run release-1 its estimate
-# gave +5.1 ps and sign-off -0.4 ps at FF, on a scan link into a flop behind
-# the repair's own clock-pin buffer, where both the link and the new clock
-# net were estimated from placement. With 10 ps the same endpoint came out
-# at -5.6 ps in sign-off while the flow's check saw it above +4.6 ps, so the
-# margin is not the cause (runs/top_closure.rst, section Hold after the new
-# route).
+# the estimate on the changed nets and the extraction after the new route,
+# which routes every signal net again. On the copy of release-1's routed top
+# repaired with 10 ps (top-repair-margin), the hold slack at FF of the 5,230
+# endpoints that had 10 to 50 ps before the repair moved by 0.4 ps on
+# average after the new route, with a spread of 2.7 ps and a worst loss of
+# 10.2 ps; apart from the flop behind the repair's own clock-pin buffer, the
+# worst endpoint came out at +4.7 ps. The route repair therefore keeps a
+# 10 ps hold target, and a clock pin that it buffers is the failure that the
+# tree's distance rule above removes (runs/top_closure.rst, section Clock
+# pins far from their driver).
 export FEP_ECO_SETUP_MARGIN = 10
 export FEP_ECO_HOLD_MARGIN  = $(if $(filter repair,$(FLOW_VARIANT)),10,5)
 export FEP_ECO_SLEW_MARGIN  = 10

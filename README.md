@@ -104,7 +104,14 @@ Closed:
 Open, listed in [signoff/pending](signoff/pending):
 
 - `fep_engine`, first stepping: release-1 missed hold at FF by 0.4 ps on one
-  scan link. The route repair's hold margin is now 10 ps; with it the same endpoint came out at -5.6 ps in sign-off while the flow's own timing saw it above +4.6 ps. Two attempts have missed it; the cause, in how the clock net behind the repair's clock-pin buffer is timed, is not yet traced ([runs/top_closure.rst](runs/top_closure.rst)).
+  scan link, and a second attempt with a 10 ps repair margin missed it by
+  5.6 ps; the flow's own timing agrees with sign-off on both. The cause is
+  traced: the clock tree left that flop 64.6 um from its leaf buffer, the
+  placement estimate misjudged its clock pin (49.5 ps against 84.1 ps
+  extracted), and the route repair buffered the pin and timed the new clock
+  nets by estimate. A third attempt buffers such far clock pins in the tree
+  stage instead ([runs/top_closure.rst](runs/top_closure.rst), section Clock
+  pins far from their driver); its run has not ended.
 - `fep_engine`, second stepping: release-1's sign-off failed only because
   the timer held six clock pins of the frozen tree to the 130 ps data bar.
   That bar has left sign-off's constraints and is measured by `make
