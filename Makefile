@@ -88,13 +88,13 @@ coverage-tile:
 # runs/signoff.csv.
 .PHONY: signoff signoff-tile signoff-engine signoff-tile-eco signoff-engine-eco project-checks
 
-# The first stepping's figures are in runs/signoff.csv, so its sign-off runs
-# under the release bars, which compare the figures with that record and fail
-# on any open item. The command writes a record only in a run without them,
-# so the second stepping's sign-off records its figures until they are
-# committed.
+# All four configurations have their figures in runs/signoff.csv, so every
+# sign-off runs under the release bars, which compare the figures with that
+# record (2%) and fail on any open item. The command writes a record only in
+# a run without them: after a change that moves the figures, a level's run
+# with SIGNOFF_FIRST=--record or SIGNOFF_SECOND=--record renews its rows.
 SIGNOFF_FIRST ?= --release -v
-SIGNOFF_SECOND ?= --record -v
+SIGNOFF_SECOND ?= --release -v
 
 signoff-tile: tile-final
 	signoff run signoff/fep_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FIRST) > build/signoff-fep_tile.log 2>&1; \
