@@ -288,9 +288,14 @@ R5 and R6 come from the clean run release-1 over both steppings.
        clock-pin buffer. Every net is routed again after the repair, so
        nets that the repair did not touch change too.
      - medium
-     - The route repair's hold margin rises from 5 to 10 ps, above the
-       worst loss seen (5.5 ps). Its run on the same routed top is in
-       runs/make_signoff.rst, section After the run.
+     - The margin alone did not help: at 10 ps the same endpoint came out
+       at -5.6 ps. The cause is the tree, which left that flop 64.6 um from
+       its leaf buffer, where the placement estimate put its clock pin at
+       49.5 ps against 84.1 ps extracted; the route repair then buffered
+       the pin and timed the new clock nets by estimate. The tree stage now
+       buffers every clock pin over 55 um from its driver, so the repair
+       changes no clock net; its hold target stays at 10 ps, above the
+       spread that the new route gives untouched endpoints.
      - top sign-off run, runs/top_closure.rst
    * - R6
      - The second stepping's 130 ps bar on data nets, written as a
