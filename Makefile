@@ -122,8 +122,9 @@ project-checks:
 # tile, each step starts once the steps that it reads have ended: the tile's
 # sign-off, ECO and ECO sign-off run in turn beside the top's flow; the top's
 # sign-off follows the tile's and runs beside the top's ECO; the top ECO's
-# sign-off follows the tile ECO's. A level's sign-off never runs beside
-# another that it reads. Misses do not stop the later steps, and
+# sign-off follows the tile ECO's; the project's own scripts, which read
+# the sign-off runs' reports and parasitics, come last. A level's sign-off
+# never runs beside another that it reads. Misses do not stop the later steps, and
 # build/signoff-times.txt keeps each step's time.
 signoff:
 	@mkdir -p build
@@ -140,7 +141,8 @@ step-signoff-tile-eco: step-tile-eco-abstract
 step-signoff-engine: step-engine-repair step-signoff-tile
 step-engine-eco: step-engine-repair step-tile-eco-abstract
 step-signoff-engine-eco: step-engine-eco step-signoff-tile-eco
-step-handoff step-project-checks: step-engine-eco
+step-handoff: step-engine-eco
+step-project-checks: step-engine-eco step-signoff-engine step-signoff-engine-eco
 $(addprefix step-,$(SIGNOFF_STEPS)):
 	-@$(MAKE) --no-print-directory timed-$(patsubst step-%,%,$@)
 
