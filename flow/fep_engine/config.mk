@@ -107,15 +107,18 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_ti
 # Both the first stepping's route repair and the second stepping's ECO run
 # flow/common/eco.tcl on the routed top. The margins cover the gap between
 # the estimate on the changed nets and the extraction after the new route,
-# which routes every signal net again. On the copy of release-1's routed top
-# repaired with 10 ps (top-repair-margin), the hold slack at FF of the 5,230
-# endpoints that had 10 to 50 ps before the repair moved by 0.4 ps on
-# average after the new route, with a spread of 2.7 ps and a worst loss of
-# 10.2 ps; apart from the flop behind the repair's own clock-pin buffer, the
-# worst endpoint came out at +4.7 ps. The route repair therefore keeps a
-# 10 ps hold target, and a clock pin that it buffers is the failure that the
-# tree's distance rule above removes (runs/top_closure.rst, section Clock
-# pins far from their driver).
+# which routes every signal net again in both variants. On the copy of
+# release-1's routed top repaired with 10 ps (top-repair-margin), the hold
+# slack at FF of the 5,230 endpoints that had 10 to 50 ps before the repair
+# moved by 0.4 ps on average after the new route, with a spread of 2.7 ps and
+# a worst loss of 10.2 ps; apart from the flop behind the repair's own
+# clock-pin buffer, the worst endpoint came out at +4.7 ps. A clock pin that
+# the repair buffers is the failure that the tree's distance rule above
+# removes (runs/top_closure.rst, section Clock pins far from their driver).
+# Both variants therefore keep a 10 ps hold target. In run release-2 the ECO
+# kept 5 ps: its estimate put u_link_rx/rx_data[77] SI at +5.1 ps at FF and
+# sign-off after the new route at -0.2 ps (runs/eco.rst, section Top ECO on
+# the first stepping of release-2).
 export FEP_ECO_SETUP_MARGIN = 10
-export FEP_ECO_HOLD_MARGIN  = $(if $(filter repair,$(FLOW_VARIANT)),10,5)
+export FEP_ECO_HOLD_MARGIN  = 10
 export FEP_ECO_SLEW_MARGIN  = 10
