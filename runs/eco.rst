@@ -29,7 +29,8 @@ What the stage does
   and repaired nothing.
 - Gives every output port at least a ``BUFx3``, and sizes up any buffer still
   driving a net over 117 ps (the bar less a 10% margin).
-- Repairs hold and setup with ``repair_timing`` to margins of 5 and 10 ps,
+- Repairs hold and setup with ``repair_timing`` to margins of 5 and 10 ps
+  at the tile and 10 and 10 ps at the top (section Top, run release-2),
   without gate cloning.
 - Legalizes with every unchanged cell locked, routes every signal net again
   from its guides, and fills.
@@ -216,3 +217,43 @@ Planned for the next run, and not run here:
 - the top's ECO again on the repaired top with the 10 ps repair margin
   (runs/top_closure.rst, section Hold after the new route), since the
   second stepping must start from the first stepping's final top.
+
+Run release-2
+~~~~~~~~~~~~~
+
+In run release-2 (runs/make_signoff.rst) the top's ECO ran on the first
+stepping's top of attempt 3, which passes its own sign-off (runs/top_closure.rst,
+section Attempt 3 in run release-2), with the tile ECO's views of the same
+run. The stage's log was overwritten by the run below; its figures, as read
+from that log when the stage ended: start setup 17.2 ps and hold -0.0 ps,
+10 instances resized and 192 buffers in 112 nets for transitions, 43 hold
+buffers, and on estimated wires for the changed nets setup 16.3 ps and hold
+5.0 ps; the route ended with 0 violations. The change list
+(``make eco-changes``) counts 237 cells added (0.73%), 154 resized, 60 moved
+(0.18%), no flop added, 451 rows.
+
+Its sign-off gave SIGNOFF FAIL with 30 checks passed and one failed::
+
+    fail hold/func/FF: -0.000222 ns (at least 0), u_link_rx/word_data[65]$_DFF_P_/QN to u_link_rx/rx_data[77]$_DFF_P_/SI; 1 of 8132 endpoints miss, by 0.000222 ns in all
+
+and the same in the shift mode; setup +9.8 ps at SS, hold +19.6 ps at SS and
++9.2 ps at TT.
+
+The ECO did not touch this path: none of its three hold buffers
+(``hold10742``, ``hold11403``, ``hold8957``, all from the first stepping's
+route repair) is in the change list, and their positions are those of the
+start database. The stage's hold estimate (``6_eco_hold_estimate.rpt``)
+put the endpoint at +5.1 ps at FF, with the data arriving 5.0 ps later than
+in sign-off. The stage routes every signal net again, so the path's nets
+got new wires after the estimate. Over the 60 endpoints that are both in
+the estimate's list (the worst 30 of each clock at FF) and in sign-off's
+timing at FF, sign-off minus estimate is +0.9 ps on average, spread 3.3 ps,
+worst -5.3 ps on this endpoint and -2.0 ps on the next
+(``u_queue/g_entry[2].data[25]/D``, +5.2 to +3.2 ps). That is the spread
+measured for the route repair's new route (runs/top_closure.rst, section
+Clock pins far from their driver), which the ECO's 5 ps target did not
+cover.
+
+Fix (commit ``3bb5f0e``): the top's ECO keeps a 10 ps hold target, as the
+route repair does (the top's configuration, section ECO). The tile keeps
+5 ps; its ECO passes sign-off at +4.0 ps at FF.

@@ -124,3 +124,74 @@ the fixes for its two misses:
 
 The top's ECO on the new repaired top has not run to sign-off; its flow
 run was stopped so that the two runs above had the cores.
+
+Run release-2
+-------------
+
+Run release-2 is ``make signoff`` in a second clean clone with an empty
+build folder, on 2026-12-24, threads pinned as in release-1. The tile's
+first stepping was built in that clone at commit ``500a0d4`` by ``make
+timed-tile-final`` (2,839 s). The clone was then moved to ``dffff2b``,
+which changes no input of the tile's stages, and ``make signoff`` ran there
+without a break in 12,126 s; every tile stage reported its inputs
+unchanged, and the tile's netlist and DEF are identical to release-1's.
+
+Two steps of it failed:
+
+- The project's own scripts ran beside the top's two sign-off runs, whose
+  reports and parasitics they read, and three of them (flat timing, IR total
+  and data-net transition) read folders that those runs were writing.
+  Commit ``0c3e496`` makes the step wait for both runs. The scripts without
+  the second stepping's ones were then run by hand in the same build, after
+  the top's first sign-off and beside its ECO's: 1,673 s, every script and
+  every fault run passes (figures below).
+- The top ECO's sign-off failed hold at FF by 0.2 ps (runs/eco.rst, section
+  Run release-2); fixed in commit ``3bb5f0e``.
+
+.. list-table:: Steps of run release-2, from ``build/signoff-times.txt``
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping (at ``500a0d4``)
+     - 2,839 s
+     - netlist and DEF identical to release-1's
+   * - ``fep_tile`` sign-off, release bars
+     - 1,877 s
+     - SIGNOFF PASS, 29 checks: setup +60.8 ps (SS), hold +5.5 ps (FF)
+   * - ``fep_tile`` ECO and its views
+     - 2,068 s
+     - clean route
+   * - ``fep_engine`` to GDS and its route repair
+     - 6,000 s
+     - clean route; tree stage buffered the three far clock pins, repair
+       none (runs/top_closure.rst, section Attempt 3 in run release-2)
+   * - ``fep_tile-eco`` sign-off, release bars
+     - 2,297 s
+     - SIGNOFF PASS, 30 checks: setup +63.3 ps (SS), hold +4.0 ps (FF)
+   * - ``fep_engine`` ECO
+     - 2,634 s
+     - clean route, 237 cells added, 60 moved
+   * - hand-off views of both steppings
+     - 415 s
+     - written
+   * - ``fep_engine`` sign-off, release bars
+     - 3,471 s
+     - SIGNOFF PASS, 30 checks: setup +17.2 ps (SS), hold +4.96 ps (FF)
+   * - the project's own scripts
+     - 870 s
+     - failed: read sign-off folders being written (see above)
+   * - ``fep_engine-eco`` sign-off, release bars
+     - 3,487 s
+     - SIGNOFF FAIL, 30 checks passed: hold -0.2 ps at FF
+   * - the project's own scripts without the ECO ones, by hand
+     - 1,673 s
+     - every script and fault run passes: scan shift at both levels, reset,
+       flat timing in both modes at SS and FF (hold +1.4 ps at FF), SLVT
+       0.45% and 0.87%, outline and channels (9.972 um), clock tree, hold
+       buffers 4.21% and 5.21%, IR total 1.99% (VDD) and 2.11% (VSS)
+
+So release-2 signs off the first stepping at both levels and the second
+stepping's tile from one clean build; the second stepping's top does not
+pass, and the run moved commits once, between the tile and the rest.

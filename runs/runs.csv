@@ -22,3 +22,7 @@ release-1-tile,fep_tile,0b2eb77 (started at 685bcb2),16,GDS and full sign-off un
 release-1-tile-eco,fep_tile,0b2eb77 (started at 685bcb2),16,ECO to GDS and full sign-off (recorded and under the release bars),+63.3 (SS),0,+4.0 (FF; 10 ps hold uncertainty),0,0,31183,4252.5,53.9,,eco.rst
 release-1-top,fep_engine,0b2eb77 (started at 685bcb2),16,GDS and full sign-off under the release bars: FAIL (hold at FF),+9.8 (SS),0,-0.4 (FF),0,0,32316,4435.2,78.6,,top_closure.rst
 top-repair-margin,fep_engine,77da5ad (on release-1's routed top),16,route repair with a 10 ps hold margin and full sign-off: FAIL (hold at TT and FF),+0.4 (SS),0,-5.6 (FF),0,0,32532,4450.9,,,top_closure.rst
+release-2-tile,fep_tile,dffff2b (tile stages built at 500a0d4; same inputs),16,GDS and full sign-off under the release bars,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,0.45,make_signoff.rst
+release-2-tile-eco,fep_tile,dffff2b,16,ECO to GDS and full sign-off under the release bars,+63.3 (SS),0,+4.0 (FF; 10 ps hold uncertainty),0,0,31183,4252.5,53.9,,eco.rst
+release-2-top,fep_engine,dffff2b,16,GDS and full sign-off under the release bars (attempt 3),+17.2 (SS),0,+5.0 (FF),0,0,32492,4444.4,78.6,0.87,top_closure.rst
+release-2-top-eco,fep_engine,dffff2b,16,ECO to GDS and full sign-off under the release bars: FAIL (hold at FF),+9.8 (SS),0,-0.2 (FF; 10 ps hold uncertainty),0,0,32729,4476.8,78.6,,eco.rst

@@ -216,3 +216,41 @@ The repair keeps its 10 ps hold target, which covers the spread measured
 above, and writes its estimate of the worst 30 hold endpoints at each
 corner (``6_eco_hold_estimate.rpt``) for comparison with the routed figures
 of ``make engine-repair-check``.
+
+Attempt 3 in run release-2
+--------------------------
+
+Run release-2 (runs/make_signoff.rst) built the top from a clean build at
+commit ``dffff2b`` with the tree stage's distance rule. The tree stage's
+lines::
+
+    pin_rst_n$_DFF_P_/CLK: 97.6 ps, 96.8 um from the driver of net8302, buffered
+    u_stream_out/g_entry[0].data[64]$_DFF_P_/CLK: 57.4 ps, 70.2 um from the driver of clknet_3_7__leaf_u_stream_out\/entry_clk\[0\], buffered
+    u_stream_out/g_entry[1].data[64]$_DFF_P_/CLK: 55.6 ps, 68.8 um from the driver of clknet_3_7__leaf_u_stream_out\/entry_clk\[1\], buffered
+    u_stream_out/g_entry[2].data[64]$_DFF_P_/CLK: 49.6 ps, 64.8 um from the driver of clknet_3_5__leaf_u_stream_out\/entry_clk\[2\], buffered
+    4 clock pins buffered
+
+so the three bit-64 registers are buffered in the tree stage, as planned,
+beside the reset register, whose pin is over the 75 ps bar. The route
+repair (2,557 s) buffered no clock pin and left the route clean::
+
+    ECO start: setup 13.5 ps, hold -25.0 ps
+    0 clock pins buffered
+    [INFO RSZ-0046] Found 311 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 290 hold buffers.
+    ECO repaired, on estimated wires for the changed nets: setup 13.5 ps, hold 10.0 ps
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off of ``fep_engine`` under the release bars gave SIGNOFF PASS with
+30 checks passed: setup +17.2 ps at SS, hold +23.6 ps at SS, +13.4 ps at TT
+and +4.96 ps at FF, 32,492 placed cells. The flow's own timing of the
+repaired top (``make engine-repair-check``) gives the worst hold at FF as
++5.0 ps on ``u_link_rx/rx_data[77]/SI``, which is not among the repair's
+worst 30 on its estimate, and the former failing endpoint
+``u_stream_out/g_entry[2].data[64]/SI`` at +8.8 ps. On the 31 endpoints in
+both lists the routed hold at FF is 0.3 ps under the estimate on average,
+2.1 ps at worst. Flat timing (``make flat-timing``) passes in both modes at
+SS and FF, with hold +1.4 ps at FF and setup +17.2 ps at SS.
+
+Attempt 3 closes the first stepping's hold miss at the top. The hold target
+of 10 ps over the estimate leaves about 5 ps at FF after the new route.
