@@ -88,19 +88,8 @@ foreach net [$block getNets] {
 }
 utl::report "$clock_cells clock buffers kept"
 
-# DATA TRANSITION
-# repair_design reads only the design-wide transition limit, not the one for
-# data paths, so the data bar is set design-wide while it runs. Clock nets
-# are untouchable here, and the constraints are read again afterwards.
-if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
-  set_max_transition $::env(FEP_ECO_DATA_SLEW) [current_design]
-}
-repair_design -slew_margin $::env(FEP_ECO_SLEW_MARGIN) -cap_margin $::env(FEP_ECO_SLEW_MARGIN) -verbose
-
-# Buffers that still drive a net over the bar less the margin, mostly
-# towards output ports, take the next drive strength of their family. The
-# new route moves such nets too: on the tile, an output under 130 ps before the
-# ECO came out at 136.4 ps without the margin.
+# Worst transition at any pin of each signal net over the limit, in the
+# parasitics of the moment.
 proc slew_misses {limit} {
   set misses {}
   foreach net [get_nets -hierarchical *] {
@@ -125,6 +114,74 @@ proc slew_misses {limit} {
 }
 
 set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+
+# The next drive strength for the driver of each net in the list, where the
+# driver is a buffer; other drivers are left to the named next step. A net
+# that crosses a module boundary is listed under both names, and its driver
+# is sized once. Returns the number of buffers sized.
+proc size_up_drivers {misses ladder next_step} {
+  set sized 0
+  set done {}
+  foreach miss $misses {
+    lassign $miss net worst
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[dict exists $done [get_full_name $cell]]} {
+      continue
+    }
+    dict set done [get_full_name $cell] 1
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[RLS]+)$} $master -> size flavour]} {
+      utl::report [format "%s: %.1f ps, driven by %s, left to %s" [get_full_name $net] $worst $master $next_step]
+      continue
+    }
+    set next [lindex $ladder [expr {[lsearch -exact $ladder $size] + 1}]]
+    if {$next eq ""} {
+      continue
+    }
+    replace_cell $cell ${next}_$flavour
+    utl::report [format "%s: %.1f ps, %s sized from %s to %s" [get_full_name $net] $worst \
+      [get_full_name $cell] $master ${next}_$flavour]
+    incr sized
+  }
+  return $sized
+}
+
+# DATA TRANSITION
+# repair_design reads only the design-wide transition limit, not the one for
+# data paths, so the data bar is set design-wide while it runs. Clock nets
+# are untouchable here, and the constraints are read again afterwards.
+#
+# repair_design estimates every net that it visits from its placement, and
+# the estimate reads long nets short. In run release-2-eco10 of the top it
+# read u_stream_out/net6173 (35 loads) at 104.1 ps against 123.8 ps
+# extracted, over the bar less the margin, and left it; after the new route
+# it came out at 134.4 ps. So first, on the extraction alone, buffers that
+# drive a net over the bar less the margin take the next drive strength of
+# their family, round by round. A new size changes no wire, so the extraction
+# is read again after each round.
+set slew_limit [expr {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW] ? \
+  $::env(FEP_ECO_DATA_SLEW) * (1 - $::env(FEP_ECO_SLEW_MARGIN) / 100.0) : 0}]
+if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
+  set_max_transition $::env(FEP_ECO_DATA_SLEW) [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    set misses [slew_misses $slew_limit]
+    utl::report [format "extracted transition, round %d: %d nets over %.0f ps" $round [llength $misses] $slew_limit]
+    if {[size_up_drivers $misses $buffer_ladder "repair_design"] == 0} {
+      break
+    }
+    read_parasitics $spef
+  }
+}
+repair_design -slew_margin $::env(FEP_ECO_SLEW_MARGIN) -cap_margin $::env(FEP_ECO_SLEW_MARGIN) -verbose
+
+# Buffers that still drive a net over the bar less the margin, mostly
+# towards output ports, take the next drive strength of their family. The
+# new route moves such nets too: on the tile, an output under 130 ps before the
+# ECO came out at 136.4 ps without the margin.
 if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
   # Output ports take at least a BUFx3. The new route of the whole tile took
   # one output, under 117 ps before the ECO, to 136.4 ps behind its BUFx2.
@@ -142,29 +199,7 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
   }
 
   for {set round 1} {$round <= 3} {incr round} {
-    set sized 0
-    foreach miss [slew_misses [expr {$::env(FEP_ECO_DATA_SLEW) * (1 - $::env(FEP_ECO_SLEW_MARGIN) / 100.0)}]] {
-      lassign $miss net worst
-      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-      if {[llength $driver] != 1} {
-        continue
-      }
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[RLS]+)$} $master -> size flavour]} {
-        utl::report [format "%s: %.1f ps, driven by %s, left to repair_timing" [get_full_name $net] $worst $master]
-        continue
-      }
-      set next [lindex $buffer_ladder [expr {[lsearch -exact $buffer_ladder $size] + 1}]]
-      if {$next eq ""} {
-        continue
-      }
-      replace_cell $cell ${next}_$flavour
-      utl::report [format "%s: %.1f ps, %s sized from %s to %s" [get_full_name $net] $worst \
-        [get_full_name $cell] $master ${next}_$flavour]
-      incr sized
-    }
-    if {$sized == 0} {
+    if {[size_up_drivers [slew_misses $slew_limit] $buffer_ladder "repair_timing"] == 0} {
       break
     }
   }
