@@ -257,3 +257,95 @@ cover.
 Fix (commit ``3bb5f0e``): the top's ECO keeps a 10 ps hold target, as the
 route repair does (the top's configuration, section ECO). The tile keeps
 5 ps; its ECO passes sign-off at +4.0 ps at FF.
+
+Run release-2-eco10
+~~~~~~~~~~~~~~~~~~~
+
+The top's ECO again in the build of run release-2, at commit ``3bb5f0e``
+(10 ps hold target), on the same first-stepping top and tile ECO views,
+followed by its sign-off under the release bars and ``make eco-checks
+eco-checks-fault``. The route repair's stored input hash was written by
+hand for this run: between ``dffff2b`` and ``3bb5f0e`` its inputs differ
+only in the text of the configuration's ECO section, whose value for the
+repair stays 10 ps (checked by hashing the old configuration, which gives
+the stored hash). The stage took 3,051 s; its lines::
+
+    ECO start: setup 17.2 ps, hold -0.0 ps
+    [INFO RSZ-0034] Found 116 slew violations.
+    [INFO RSZ-0039] Resized 10 instances.
+    [INFO RSZ-0038] Inserted 192 buffers in 112 nets.
+    [INFO RSZ-0046] Found 739 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 26 hold buffers.
+    ECO repaired, on estimated wires for the changed nets: setup 16.3 ps, hold 8.6 ps
+    [INFO DRT-0199]   Number of violations = 0.
+
+``RSZ-0032`` counts only the repair's last pass: the change list holds 715
+new ``hold`` buffers. The repair stopped short of its 10 ps target on a
+few endpoints, worst ``u_link_rx/rx_data[18]/D`` at 8.6 ps on its estimate;
+why it could not go further was not traced.
+
+Sign-off (3,918 s) gave SIGNOFF PASS with 31 checks passed: setup +12.8 ps
+at SS, hold +19.2 ps at SS, +14.7 ps at TT and +7.4 ps at FF
+(``u_queue/g_entry[0].data[65]/SI``), 33,399 placed cells. On the 60
+endpoints of the stage's hold estimate, sign-off is 3.1 ps above the
+estimate on average and at worst 0.5 ps under it.
+
+The project's ECO checks (216 s):
+
+.. list-table:: ``make eco-checks`` on run release-2-eco10
+   :header-rows: 1
+
+   * - check
+     - ``fep_tile``
+     - ``fep_engine``
+   * - cells added (3%)
+     - 129 (0.42%)
+     - 907 (2.79%)
+   * - cells moved (2%)
+     - 48 (0.15%)
+     - 60 (0.18%)
+   * - flops added
+     - 0
+     - 0
+   * - hold buffers (8% of cell area)
+     - 4.35%
+     - 6.27%
+   * - worst data-net transition, SS (130 ps)
+     - 125.1 ps
+     - **134.4 ps, one net over: FAIL**
+   * - worst data-net transition, FF
+     - 98.0 ps
+     - 118.4 ps
+
+Every fault run failed as it must. The top's ECO thus misses one target of
+the second stepping: ``u_stream_out/net6173``, driven by the placement
+buffer ``u_stream_out/place6174`` (``BUFx5``), 134.4 ps at its far load
+``u_stream_out/_0971_/C``. The ECO did not touch that net. On the start
+database's sign-off extraction it was already 123.8 ps, over the bar less
+the 10% margin (117 ps), so the stage should have sized its driver. A probe
+session set up as the stage's shows why it did not: after reading the
+extraction the pin reads 123.8 ps, and after ``repair_design`` 104.1 ps,
+with the same net and driver. ``repair_design`` estimates the nets that it
+visits from their placement, and the estimate reads this 35-load net short;
+the stage's own sizing after ``repair_design`` then saw 104.1 ps.
+
+Fix (commit ``5ae4de4``): before ``repair_design``, on the extraction alone,
+the stage sizes up buffers that drive a net over 117 ps, one size a round,
+reading the extraction again after each round (a new size changes no wire),
+up to three rounds; other drivers are left to ``repair_design``. A probe of
+the stage's repair session on the same start (its steps up to the hold
+estimate, no route) gave::
+
+    extracted transition, round 1: 117 nets over 117 ps
+    u_stream_out/net6173: 123.8 ps, u_stream_out/place6174 sized from BUFx5_ASAP7_75t_L to BUFx6f_ASAP7_75t_L
+    extracted transition, round 2: 89 nets over 117 ps
+    extracted transition, round 3: 83 nets over 117 ps
+    [INFO RSZ-0034] Found 76 slew violations.
+    [INFO RSZ-0038] Inserted 130 buffers in 73 nets.
+    ECO repaired, on estimated wires for the changed nets: setup 14.2 ps, hold 8.6 ps
+
+with the far pin at 113.9 ps on the extraction after the first round. The
+83 nets left after round 3 have gates, not buffers, as drivers. This probe
+did not route; the route and sign-off of the fix are listed in signoff/pending
+until a run has made them.

@@ -26,3 +26,4 @@ release-2-tile,fep_tile,dffff2b (tile stages built at 500a0d4; same inputs),16,G
 release-2-tile-eco,fep_tile,dffff2b,16,ECO to GDS and full sign-off under the release bars,+63.3 (SS),0,+4.0 (FF; 10 ps hold uncertainty),0,0,31183,4252.5,53.9,,eco.rst
 release-2-top,fep_engine,dffff2b,16,GDS and full sign-off under the release bars (attempt 3),+17.2 (SS),0,+5.0 (FF),0,0,32492,4444.4,78.6,0.87,top_closure.rst
 release-2-top-eco,fep_engine,dffff2b,16,ECO to GDS and full sign-off under the release bars: FAIL (hold at FF),+9.8 (SS),0,-0.2 (FF; 10 ps hold uncertainty),0,0,32729,4476.8,78.6,,eco.rst
+release-2-eco10,fep_engine,3bb5f0e (on release-2's build),16,ECO to GDS with a 10 ps hold target and full sign-off under the release bars (PASS); make eco-checks: one data net at 134.4 ps over 130,+12.8 (SS),0,+7.4 (FF; 10 ps hold uncertainty),0,0,33399,4525.7,78.7,,eco.rst

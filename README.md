@@ -12,67 +12,72 @@ times, and the top `fep_engine`.
 
 <img src="doc/images/fep_engine_route.png" width="360" alt="fep_engine after routing">
 
-`fep_engine` after detailed routing and its route repair (run release-1): the four tiles in the corners, the
+`fep_engine` after detailed routing and its route repair (run release-2): the four tiles in the corners, the
 spine between them with the frame banks at its ends, and the pair link and
 the output links crossing the west and east channels. The routed tile is in
 [doc/images/fep_tile_route.png](doc/images/fep_tile_route.png).
 
-**Not signed off; release 1.0 is not declared.** Run release-1, one
-`make signoff` from a clean checkout on 2026-12-24
+**Not signed off; release 1.0 is not declared.** Run release-2, one
+`make signoff` in a clean clone on 2026-12-24
 ([runs/make_signoff.rst](runs/make_signoff.rst)), built both steppings of
-both levels. Its state by level and stepping:
+both levels. Its state by level and stepping, with the top's ECO run again
+after its fix:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS under the release bars (release-1, commit `0b2eb77`) | SIGNOFF PASS, recorded and under the release bars (release-1, commit `0b2eb77`) |
-| `fep_engine` | release-1: SIGNOFF FAIL, hold at FF -0.4 ps on one scan link, every other check passed. The route repair again with a 10 ps hold margin (run top-repair-margin, commit `77da5ad`): SIGNOFF FAIL, the same endpoint at -5.6 ps (FF) and -2.2 ps (TT), setup +0.4 ps | release-1, ECO of that failing top: SIGNOFF FAIL only on six clock pins of the frozen tree held to the 130 ps data bar; setup +9.2 ps, hold +2.3 ps at FF with 10 ps uncertainty, 397 cells added (1.2%). Its sign-off without the data bar in the constraints (commit `74df1c4`): SIGNOFF PASS, 30 checks; the data bar is met by `make check-data-slew` |
+| `fep_tile` | SIGNOFF PASS under the release bars (release-2, commit `dffff2b`) | SIGNOFF PASS under the release bars (release-2, commit `dffff2b`); every ECO check passes |
+| `fep_engine` | SIGNOFF PASS under the release bars (release-2, commit `dffff2b`), hold +4.96 ps at FF; flat timing across both levels passes | release-2: SIGNOFF FAIL, hold -0.2 ps at FF. Again with a 10 ps hold target (run release-2-eco10, commit `3bb5f0e`, same build): SIGNOFF PASS, hold +7.4 ps at FF, but `make eco-checks` finds one data net at 134.4 ps at SS over the 130 ps bar. The fix (commit `5ae4de4`) has not been routed and signed off |
 
-Release-1 started at commit `685bcb2`, whose sign-off targets the command
-refused, and finished at `0b2eb77`, which changed only those targets; the
-tile's first sign-off was run again by hand. One uninterrupted
-`make signoff` at a single commit, with every level passing, is still to
-do. RTL freeze is at commit `1bf0e12`.
+Release-2 built the tile's first stepping at commit `500a0d4` and the rest
+at `dffff2b`, which changes no input of the tile's stages; its own scripts
+ran by hand after a scheduling fault of `make signoff` (fixed in
+`0c3e496`). One uninterrupted `make signoff` at a single commit, with every
+level and every own script passing, is still to do. RTL freeze is at commit
+`1bf0e12`.
 
 ## Targets and results
 
 Figures come from the runs named in [runs/runs.csv](runs/runs.csv) and
-[runs/signoff.csv](runs/signoff.csv). Unless a row says otherwise, they are
-from the sign-off runs of release-1 (layout built by `make signoff` at
-commits `685bcb2` and `0b2eb77`, which build the same databases). All runs
-have the RTL of `1bf0e12`. The SRAMs have typical-only Liberty with a 10%
-derate, so every timing figure through them is an estimate.
+[runs/signoff.csv](runs/signoff.csv). Unless a row says otherwise, the
+first stepping's figures and the tile's second stepping are from the
+sign-off runs of release-2 (commit `dffff2b`), and the top's second
+stepping from run release-2-eco10 (commit `3bb5f0e`, on release-2's
+build). The tile's netlist and DEF in release-2 are identical to
+release-1's. All runs have the RTL of `1bf0e12`. The SRAMs have
+typical-only Liberty with a 10% derate, so every timing figure through
+them is an estimate.
 
 | target | specification | first stepping | second stepping | run |
 |---|---|---|---|---|
 | throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | testbench `+test=workload` (`make function`) |
 | interval end | at most 320 cycles | 246 | same RTL | testbench `+test=workload` |
 | credit latency outside backpressure | at most 5 cycles | 5 | same RTL | testbench, every word |
-| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the tile's final netlist and the top's (release-1) | release-1 |
-| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-1 |
-| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-1, [runs/mutants.rst](runs/mutants.rst) |
-| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +63.3 ps | release-1 |
-| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +20.4 ps (SS), +4.0 ps (FF) | release-1 |
-| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 125.1 ps at SS, none over 130 | release-1, `make check-data-slew` |
-| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-1 |
-| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-1 |
-| tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | clean, proved | release-1 |
-| tile ECO size | at most 3% added, 2% moved, no flop | | 129 added (0.42%), 48 moved (0.15%), 0 flops | release-1, `make check-eco-size` |
-| top setup, SS | no negative slack | +9.8 ps | +9.2 ps | release-1 |
-| top hold, SS and FF | no negative slack | +14.2 ps (SS), **-0.4 ps (FF)** | +17.3 ps (SS), +2.3 ps (FF), with 10 ps hold uncertainty | release-1 |
-| top clock transition, TT | at most 60 ps | worst 43.3 ps | worst 43.2 ps | release-1 |
-| top data transition | 180 ps (first), 130 ps on data nets (second) | worst data net 149.7 ps at SS | worst data net 126.5 ps at SS, none over 130; clock nets of the frozen tree up to 157.3 ps under their 180 ps bar | release-1, `make check-data-slew` |
-| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-1, [runs/top_ir.rst](runs/top_ir.rst) |
-| top DRC, LVS, routing | clean | clean | clean | release-1 |
-| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-1 |
-| top ECO size | at most 3% added, 2% moved, no flop | | 397 added (1.2%), 44 moved (0.14%), 0 flops | release-1, `make check-eco-size` |
-| flat timing across both levels | no negative slack, both modes, SS and FF | release-1: pass at SS in both modes; at FF hold -0.4 ps in both modes, the top's own miss on the same scan link; the fault runs fail as they must | not run | `make flat-timing` |
-| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS), release-1 | | `make check-ir-total` |
-| SLVT share | at most 35% of cells | 0.45% (tile), 0.90% (top), release-1 | | `make check-slvt` |
-| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 4.93% (top), release-1 | 4.35% (tile), 5.21% (top), release-1 | `make check-hold-share` |
-| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,532 placed (4 x 31,054 in the tiles, 32,316 in the top), 128,063 with buffers and ties aside; the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | | release-1 |
-| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | `make reset-x reset-x-fault` |
-| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass on release-1: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | `make scan-shift scan-shift-fault` on both final netlists |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-1: see the status table above and [runs/make_signoff.rst](runs/make_signoff.rst) | | release-1 |
+| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-2, release-2-eco10 |
+| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-2 |
+| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-2, [runs/mutants.rst](runs/mutants.rst) |
+| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +63.3 ps | release-2 |
+| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +20.4 ps (SS), +4.0 ps (FF) | release-2 |
+| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 125.1 ps at SS, none over 130 | release-2-eco10, `make check-data-slew` |
+| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-2 |
+| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-2 |
+| tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | clean, proved | release-2 |
+| tile ECO size | at most 3% added, 2% moved, no flop | | 129 added (0.42%), 48 moved (0.15%), 0 flops | release-2-eco10, `make check-eco-size` |
+| top setup, SS | no negative slack | +17.2 ps | +12.8 ps | release-2, release-2-eco10 |
+| top hold, SS and FF | no negative slack | +23.6 ps (SS), +4.96 ps (FF) | +19.2 ps (SS), +7.4 ps (FF), with 10 ps hold uncertainty | release-2, release-2-eco10 |
+| top clock transition, TT | at most 60 ps | worst 29.5 ps | worst 29.5 ps | release-2, release-2-eco10 |
+| top data transition | 180 ps (first), 130 ps on data nets (second) | worst pin 162.7 ps at SS (a clock pin of the tree), none over 180 | **worst data net 134.4 ps at SS, one over 130**; clock nets of the frozen tree up to 163.7 ps under their 180 ps bar | release-2 (sign-off), release-2-eco10 (`make check-data-slew`) |
+| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-2, [runs/top_ir.rst](runs/top_ir.rst) |
+| top DRC, LVS, routing | clean | clean | clean | release-2, release-2-eco10 |
+| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-2 |
+| top ECO size | at most 3% added, 2% moved, no flop | | 907 added (2.79%), 60 moved (0.18%), 0 flops | release-2-eco10, `make check-eco-size` |
+| flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF: setup +17.2 ps (SS), hold +1.4 ps (FF); the fault runs fail as they must | not run | release-2, `make flat-timing` |
+| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-2, `make check-ir-total` |
+| SLVT share | at most 35% of cells | 0.45% (tile), 0.87% (top) | | release-2, `make check-slvt` |
+| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 5.21% (top) | 4.35% (tile), 6.27% (top) | release-2, release-2-eco10, `make check-hold-share` |
+| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,708 placed (4 x 31,054 in the tiles, 32,492 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | | release-2 |
+| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-2, `make reset-x reset-x-fault` |
+| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | release-2, `make scan-shift scan-shift-fault` on both final netlists |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-2: see the status table above and [runs/make_signoff.rst](runs/make_signoff.rst) | | release-2 |
 
 ## What is closed and what is open
 
@@ -87,14 +92,19 @@ Closed:
 - Reference model and self-checking testbench in [tb/](tb/), eleven runs.
 - Constraints of both levels and modes in [constraints/](constraints/), and
   the second stepping's additions.
-- Both steppings of both levels built by one `make signoff` from a clean
-  checkout (run release-1, [runs/make_signoff.rst](runs/make_signoff.rst)),
-  with the top's last fixes as an ECO stage on its routed database
-  ([runs/top_closure.rst](runs/top_closure.rst)) and the second stepping
-  as an ECO of the first ([runs/eco.rst](runs/eco.rst)).
-- `fep_tile`, both steppings: SIGNOFF PASS, under the release bars too.
-- Flat timing across both levels, after the cause of its hold gap was found
-  ([runs/flat_timing.rst](runs/flat_timing.rst), section Cause of the hold gap).
+- The first stepping at both levels: SIGNOFF PASS under the release bars in
+  run release-2, and every own script passes on it: scan shift, four-state
+  reset, flat timing in both modes at SS and FF, SLVT, outline and
+  channels, clock tree, hold buffers and total IR drop. The top's hold miss
+  at FF was traced to a register 64.6 µm from its leaf buffer and fixed in
+  the tree stage ([runs/top_closure.rst](runs/top_closure.rst), sections
+  Clock pins far from their driver and Attempt 3 in run release-2).
+- `fep_tile`, second stepping: SIGNOFF PASS under the release bars, and
+  every ECO check passes.
+- `fep_engine`, second stepping: SIGNOFF PASS under the release bars in run
+  release-2-eco10 ([runs/eco.rst](runs/eco.rst)).
+- The top's last fixes as an ECO stage on its routed database, which the
+  second stepping reuses.
 - The scan test protocol, applied and asserted in the scan shift simulation.
 - The project's own scripts: scan shift simulation, four-state reset check,
   flat timing, SLVT share, outline and channels, clock tree, hold-buffer
@@ -103,24 +113,15 @@ Closed:
 
 Open, listed in [signoff/pending](signoff/pending):
 
-- `fep_engine`, first stepping: release-1 missed hold at FF by 0.4 ps on one
-  scan link, and a second attempt with a 10 ps repair margin missed it by
-  5.6 ps; the flow's own timing agrees with sign-off on both. The cause is
-  traced: the clock tree left that flop 64.6 um from its leaf buffer, the
-  placement estimate misjudged its clock pin (49.5 ps against 84.1 ps
-  extracted), and the route repair buffered the pin and timed the new clock
-  nets by estimate. A third attempt buffers such far clock pins in the tree
-  stage instead ([runs/top_closure.rst](runs/top_closure.rst), section Clock
-  pins far from their driver); its run has not ended.
-- `fep_engine`, second stepping: release-1's sign-off failed only because
-  the timer held six clock pins of the frozen tree to the 130 ps data bar.
-  That bar has left sign-off's constraints and is measured by `make
-  check-data-slew` (the statement of work's ECO section foresees this);
-  with the split, sign-off of the same ECO'd top passes (SIGNOFF PASS, 30 checks). The top's ECO must also be run again on the top repaired
-  with the new margin.
+- `fep_engine`, second stepping: `make check-data-slew` finds one data net,
+  `u_stream_out/net6173`, at 134.4 ps at SS over the 130 ps bar (run
+  release-2-eco10). Cause: `repair_design` estimates the nets that it
+  visits from their placement and read this net at 104.1 ps where the
+  extraction gives 123.8 ps. The fix sizes such drivers on the extraction
+  before `repair_design` (commit `5ae4de4`); it has been judged on the
+  stage's repair session only, not routed or signed off.
 - one `make signoff` at a single commit, without a break, in which every
-  level of both steppings passes; then `signoff run --release` on all four
-  configurations and release 1.0.
+  level of both steppings and every own script passes; then release 1.0.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
@@ -139,6 +140,12 @@ Weaknesses found and not fixed:
 - The route repair's and the ECO's new route of every signal net costs
   about 35 minutes on each level; a route from the routed database's own
   wires did not converge.
+- The new route of every signal net after the repair or the ECO moves hold
+  by a few ps against the stage's estimate (spread 2.7 to 3.3 ps, worst
+  5.3 ps loss measured), which the 10 ps hold target at the top covers.
+- The top's ECO with its 10 ps hold target stops short of it on a few
+  endpoints (`RSZ-0064`, 8.6 ps worst on its estimate; cause not traced)
+  and adds 907 cells, 2.79% against the 3% bar, 715 of them hold buffers.
 
 ## Using it
 
