@@ -124,7 +124,9 @@ the ``clk`` mean is the reference of the port budgets. The mirrored tiles
 others. The routed top before its route repair gave means within 1.2 ps of
 these, and sign-off of the earlier layout of run top-route-ports measured
 522.3, 387.2 and 310.7 ps for ``clk``, and sign-off of the repaired top of
-run release-1 (a new route of the same tree) 521.4, 386.0 and 309.4 ps. The top's Liberty views carry its
+run release-1 (a new route of the same tree) 521.4, 386.0 and 309.4 ps, and
+sign-off of run release-2, whose tree stage also buffers the clock pins
+over 55 um from their driver, 522.8, 387.3 and 310.7 ps. The top's Liberty views carry its
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
 and ``reg_clk``.
 
@@ -387,14 +389,17 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-Run release-1 (runs/make_signoff.rst) built both steppings of both levels
-from a clean checkout. The first stepping's tile and the second stepping's
-tile pass sign-off, under the release bars as well. The first stepping's
-top missed hold at FF by 0.4 ps on one scan link; its route repair has been
-run again with a larger hold margin (runs/top_closure.rst, section Hold
-after the new route). The README's status table gives the state of each
-level and stepping and the run behind it. Views from a level that has not
-passed sign-off are for trial integration only.
+Run release-2 (runs/make_signoff.rst) built both steppings of both levels
+from a clean checkout. The first stepping passes sign-off at the tile and
+the top, under the release bars, and flat timing across both levels
+passes. The second stepping's tile passes sign-off and its ECO checks. The
+second stepping's top, made again with a 10 ps hold target on the same
+build (run release-2-eco10), passes sign-off, but one of its data nets
+reaches 134.4 ps at the slow corner against the 130 ps bar; the ECO stage
+is fixed and not yet run again (runs/eco.rst). The README's status table
+gives the state of each level and stepping and the run behind it. Views
+from a level that has not passed every check are for trial integration
+only.
 
 These figures are estimates or not yet final:
 
