@@ -48,7 +48,11 @@ ENGINE_ECO_LOGS = $(ENGINE_WORK)/logs/asap7/fep_engine/eco
 tile-eco: tile-final
 	$(call eco_stage,fep_tile,$(TILE_ORFS) FLOW_VARIANT=eco FEP_ECO_DATA_SLEW=$(ECO_DATA_SLEW),$(TILE_ECO_RESULTS),$(TILE_ECO_LOGS),$(TILE_CONFIG),$(TILE_RESULTS),constraints/fep_tile_func.sdc constraints/fep_tile_eco.sdc constraints/fep_tile_eco_slew.sdc)
 
-tile-eco-abstract: $(TILE_ECO_VIEW_FILES)
+# The tile's ECO checks the hash of its inputs first, so that a changed input
+# reaches the views and the top's ECO, which would otherwise see views newer
+# than an ECO database that is no longer current.
+tile-eco-abstract: tile-eco
+	@$(MAKE) --no-print-directory $(TILE_ECO_VIEW_FILES)
 
 $(TILE_ECO_VIEW_FILES) &: $(TILE_ECO_RESULTS)/6_final.odb constraints/fep_tile_func.sdc flow/common/views.tcl
 	$(call write_views,fep_tile,$(TILE_ORFS) FLOW_VARIANT=eco,$(TILE_ECO_VIEWS),constraints/fep_tile_func.sdc,$(TILE_ECO_RESULTS)/6_final.odb)
@@ -56,7 +60,7 @@ $(TILE_ECO_VIEW_FILES) &: $(TILE_ECO_RESULTS)/6_final.odb constraints/fep_tile_f
 $(TILE_ECO_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory tile-eco
 
-engine-eco: engine-repair $(TILE_ECO_VIEW_FILES)
+engine-eco: engine-repair tile-eco-abstract
 	$(call eco_stage,fep_engine,$(ENGINE_ORFS) TILE_VIEWS=$(TILE_ECO_VIEWS) FLOW_VARIANT=eco FEP_ECO_REPAIR_SDC=constraints/fep_engine_flat.sdc FEP_ECO_DATA_SLEW=$(ECO_DATA_SLEW),$(ENGINE_ECO_RESULTS),$(ENGINE_ECO_LOGS),$(ENGINE_CONFIG),$(REPAIR_RESULTS),constraints/fep_engine_func.sdc constraints/fep_engine_eco.sdc constraints/fep_engine_eco_slew.sdc,$(TILE_ECO_VIEW_FILES) constraints/fep_engine_flat.sdc)
 
 # FLOW AGAINST SIGN-OFF
