@@ -389,17 +389,16 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-Run release-2 (runs/make_signoff.rst) built both steppings of both levels
-from a clean checkout. The first stepping passes sign-off at the tile and
-the top, under the release bars, and flat timing across both levels
-passes. The second stepping's tile passes sign-off and its ECO checks. The
-second stepping's top, made again with a 10 ps hold target on the same
-build (run release-2-eco10), passes sign-off, but one of its data nets
-reaches 134.4 ps at the slow corner against the 130 ps bar; the ECO stage
-is fixed and not yet run again (runs/eco.rst). The README's status table
-gives the state of each level and stepping and the run behind it. Views
-from a level that has not passed every check are for trial integration
-only.
+Run release-3 (runs/make_signoff.rst), one ``make signoff`` from a clean
+checkout at one commit, signs off the first stepping at the tile and the
+top under the release bars, and flat timing across both levels passes on
+it. The second stepping's tile passes sign-off and its ECO checks. The
+second stepping's top passes sign-off timing (runs release-2-eco10 and
+release-2-eco-slew), but some of its data nets reach 134 to 136 ps at the
+slow corner against the 130 ps bar (runs/eco.rst), so it is not signed
+off. The README's status table gives the state of each level and stepping
+and the run behind it. Views from a level that has not passed every check
+are for trial integration only.
 
 These figures are estimates or not yet final:
 

@@ -349,3 +349,63 @@ with the far pin at 113.9 ps on the extraction after the first round. The
 83 nets left after round 3 have gates, not buffers, as drivers. This probe
 did not route; the route and sign-off of the fix are listed in signoff/pending
 until a run has made them.
+
+Run release-2-eco-slew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both ECOs again in the build of run release-2 with the sizing on the
+extraction (commit ``5ae4de4``; started at ``5ae4de4`` and, after a fault
+of the Makefile's order was found and fixed, run from ``b849516``, which
+changes only that order). The route repair's stored hash was again
+written by hand: between ``3bb5f0e`` and ``5ae4de4`` the repair's inputs
+differ only in the ECO stage's new code, which runs only with a data bar
+and so not in the repair (checked by hashing the repair's inputs with the
+old script, which gives the stored hash). The tile's ECO, its views, the
+top's ECO and both sign-off runs were built anew.
+
+Tile: the ECO sized 41 nets' drivers over three rounds on the extraction,
+then ``repair_design`` inserted 27 buffers in 16 nets and the repair 92
+hold buffers. Sign-off of ``fep_tile-eco``: SIGNOFF PASS, 30 checks, setup
++63.3 ps at SS, hold +4.4 ps at FF. ECO checks: 119 cells added (0.38%),
+49 moved (0.16%), no flop, hold buffers 4.35%, worst data net 124.0 ps at
+SS and 105.4 ps at FF.
+
+Top (3,478 s)::
+
+    ECO start: setup 17.2 ps, hold -0.0 ps
+    extracted transition, round 1: 117 nets over 117 ps
+    extracted transition, round 2: 89 nets over 117 ps
+    extracted transition, round 3: 83 nets over 117 ps
+    [INFO RSZ-0038] Inserted 125 buffers in 71 nets.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    ECO repaired, on estimated wires for the changed nets: setup 16.7 ps, hold 8.6 ps
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off timing of ``fep_engine-eco``: setup +10.7 ps at SS, hold +17.5 ps
+at SS, +13.2 ps at TT and +7.4 ps at FF. ECO checks on sign-off's export
+and extraction, run by hand with the targets of ``make eco-checks``: 839
+cells added (2.58%), 75 moved (0.23%), no flop, hold buffers 6.29%, and
+the data-net transition::
+
+    worst data-net transition (ps)          136.0      130.0  FAIL
+    data nets over the bar                      2          0  FAIL
+        136.0  u_sweep/u_reduce/u_scale_low/net5263  u_sweep/u_reduce/u_scale_low/place5264/Y  u_sweep/u_reduce/u_scale_low/_6522_/C
+        132.5  u_sweep/u_reduce/u_scale_low/net5265  u_sweep/u_reduce/u_scale_low/place5266/Y  u_sweep/u_reduce/u_scale_low/_6985_/B
+
+at SS, and ``net5263`` at 132.7 ps at FF. ``u_stream_out/net6173`` is no
+longer among the worst ten. The fix did what it was built for, and the
+target is still missed: ``net5263`` was 125.6 ps on the extraction of the
+start, its driver was sized from ``BUFx5`` to ``BUFx6f`` in the first
+round, and the net was not over 117 ps in the second; after the new route
+it is 136.0 ps, at least 19 ps higher. ``net5265`` was not over 117 ps at
+the start and came out at 132.5 ps (127.9 ps in release-2-eco10). So the
+new route of every signal net moves the transition of such long nets by
+more than the 10% margin, in both directions.
+
+Two attempts have missed the 130 ps data bar at the top (release-2-eco10,
+one net at 134.4 ps; this run, two nets at up to 136.0 ps). The third,
+planned and not run: judge transitions again after the ECO's route, on
+the extraction of the routed ECO database, size up the drivers of nets
+over the bar, and route only the changed nets again, so that the last
+judgement is made on routed wires.

@@ -195,3 +195,88 @@ Two steps of it failed:
 So release-2 signs off the first stepping at both levels and the second
 stepping's tile from one clean build; the second stepping's top does not
 pass, and the run moved commits once, between the tile and the rest.
+
+Run release-3
+-------------
+
+Run release-3 is ``make signoff`` in a third clean clone with an empty
+build folder, at commit ``3bb5f0e`` from start to end, started on
+2026-12-24 at 14:42, threads pinned as before. Two other runs shared the
+machine with it: the top ECO runs of release-2-eco10 and of the fix below,
+at a lower priority (``nice 10``), and one test of ``.ci/run``.
+
+It did not run to its end as planned:
+
+- The top's ECO was killed by the kernel's out-of-memory killer after
+  1,085 s, in its detailed route (19.2 GB resident), while the other runs
+  held most of the 47 GB. So the second stepping's top has no database in
+  this run.
+- The hand-off step, which needs that database, started to rebuild the
+  top's flow and failed in synthesis (two copies of the stage ran at once).
+  That rebuild removed the stored hash of the top's synthesis, so the step
+  ``signoff-engine-eco`` started to rebuild the whole top flow from its
+  synthesis. That step was stopped by hand during global placement; the
+  first stepping's routed and repaired databases that sign-off read were
+  not touched (their files kept their times).
+
+The tile's netlist in release-3 is identical to release-2's. The top's is
+not: synthesis and floorplan repeat bit for bit (the rebuild above gave
+the same files), but global placement at 8 threads does not, and the
+repaired top of release-3 differs from release-2's (route repair start:
+setup 20.7 ps and hold -25.4 ps, against 13.5 and -25.0 ps). The tree stage
+buffered the same four clock pins, and the repair none.
+
+.. list-table:: Steps of run release-3, from ``build/signoff-times.txt``
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping
+     - 3,192 s
+     - netlist identical to release-2's
+   * - ``fep_tile`` sign-off, release bars
+     - 2,392 s
+     - SIGNOFF PASS, 29 checks: setup +60.8 ps (SS), hold +5.5 ps (FF)
+   * - ``fep_tile`` ECO and its views
+     - 2,620 s
+     - clean route
+   * - ``fep_engine`` to GDS and its route repair
+     - 7,368 s
+     - clean route, 204 hold buffers in the repair, no clock pin buffered
+       in it
+   * - ``fep_tile-eco`` sign-off, release bars
+     - 2,730 s
+     - SIGNOFF PASS, 30 checks: setup +63.3 ps (SS), hold +4.0 ps (FF)
+   * - ``fep_engine`` ECO
+     - 1,085 s
+     - killed (out of memory) in its detailed route; on its estimate
+       before the route: setup 10.7 ps, hold 7.4 ps
+   * - hand-off views of both steppings
+     - 139 s
+     - failed (see above)
+   * - ``fep_engine`` sign-off, release bars
+     - 4,115 s
+     - SIGNOFF PASS, 30 checks: setup +9.1 ps (SS), hold +21.4 ps (SS),
+       +14.7 ps (TT), +5.2 ps (FF); 32,561 placed cells
+   * - ``fep_engine-eco`` sign-off
+     - not timed
+     - stopped by hand (see above)
+   * - the project's own scripts and their fault runs
+     - 693 s
+     - exit 2, from the second stepping's checks alone, which found no
+       ECO'd top. Every first-stepping script passes: scan shift at both
+       levels (4 and 21 chains), four-state reset, flat timing in both
+       modes at SS and FF (setup +17.8 ps at SS, hold +1.3 ps at FF), SLVT
+       0.45% and 0.90%, outline and channels (9.972 um), clock tree, hold
+       buffers 4.21% and 5.31%, IR total 1.99% (VDD) and 2.11% (VSS); all
+       19 fault runs fail or pass as they must
+
+So release-3 gives, at one commit from a clean checkout, the first
+stepping of both levels with SIGNOFF PASS under the release bars and every
+first-stepping script passing, and the tile's second stepping with SIGNOFF
+PASS. The second stepping's top was lost to the out-of-memory kill, which
+came from running other flows beside ``make signoff``; ``make signoff``
+alone kept within the machine's memory in release-2. The routed top
+picture of the README is release-3's first-stepping top
+(``flow/common/layout_image.tcl`` on its repaired database).

@@ -12,72 +12,71 @@ times, and the top `fep_engine`.
 
 <img src="doc/images/fep_engine_route.png" width="360" alt="fep_engine after routing">
 
-`fep_engine` after detailed routing and its route repair (run release-2): the four tiles in the corners, the
+`fep_engine` after detailed routing and its route repair (run release-3, commit `3bb5f0e`): the four tiles in the corners, the
 spine between them with the frame banks at its ends, and the pair link and
 the output links crossing the west and east channels. The routed tile is in
 [doc/images/fep_tile_route.png](doc/images/fep_tile_route.png).
 
-**Not signed off; release 1.0 is not declared.** Run release-2, one
-`make signoff` in a clean clone on 2026-12-24
-([runs/make_signoff.rst](runs/make_signoff.rst)), built both steppings of
-both levels. Its state by level and stepping, with the top's ECO run again
-after its fix:
+**The first stepping is signed off at both levels; the second stepping's
+top is not, and release 1.0 is not declared.** Run release-3, one
+`make signoff` in a clean clone at commit `3bb5f0e` on 2026-12-24
+([runs/make_signoff.rst](runs/make_signoff.rst)), gives SIGNOFF PASS under
+the release bars at `fep_tile` and `fep_engine` in the first stepping, and
+every first-stepping script of the project passes on it. Its top ECO was
+killed for want of memory, so the second stepping's top comes from ECO
+runs on the build of release-2. State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS under the release bars (release-2, commit `dffff2b`) | SIGNOFF PASS under the release bars (release-2, commit `dffff2b`); every ECO check passes |
-| `fep_engine` | SIGNOFF PASS under the release bars (release-2, commit `dffff2b`), hold +4.96 ps at FF; flat timing across both levels passes | release-2: SIGNOFF FAIL, hold -0.2 ps at FF. Again with a 10 ps hold target (run release-2-eco10, commit `3bb5f0e`, same build): SIGNOFF PASS, hold +7.4 ps at FF, but `make eco-checks` finds one data net at 134.4 ps at SS over the 130 ps bar. The fix (commit `5ae4de4`) has not been routed and signed off |
+| `fep_tile` | SIGNOFF PASS under the release bars (release-3, `3bb5f0e`; also release-2) | SIGNOFF PASS under the release bars (release-3, `3bb5f0e`); every ECO check passes (release-2-eco10; and release-2-eco-slew at `b849516`) |
+| `fep_engine` | SIGNOFF PASS under the release bars (release-3, `3bb5f0e`; also release-2), hold +5.2 ps at FF; flat timing across both levels passes | not met: sign-off timing passes (release-2-eco10 at `3bb5f0e`: SIGNOFF PASS, hold +7.4 ps at FF), but the 130 ps data-net bar, which the project's own check measures, is missed on one net at 134.4 ps at SS (release-2-eco10) and on two at up to 136.0 ps after a fix (release-2-eco-slew) |
 
-Release-2 built the tile's first stepping at commit `500a0d4` and the rest
-at `dffff2b`, which changes no input of the tile's stages; its own scripts
-ran by hand after a scheduling fault of `make signoff` (fixed in
-`0c3e496`). One uninterrupted `make signoff` at a single commit, with every
-level and every own script passing, is still to do. RTL freeze is at commit
-`1bf0e12`.
+RTL freeze is at commit `1bf0e12`.
 
 ## Targets and results
 
 Figures come from the runs named in [runs/runs.csv](runs/runs.csv) and
-[runs/signoff.csv](runs/signoff.csv). Unless a row says otherwise, the
-first stepping's figures and the tile's second stepping are from the
-sign-off runs of release-2 (commit `dffff2b`), and the top's second
-stepping from run release-2-eco10 (commit `3bb5f0e`, on release-2's
-build). The tile's netlist and DEF in release-2 are identical to
-release-1's. All runs have the RTL of `1bf0e12`. The SRAMs have
-typical-only Liberty with a 10% derate, so every timing figure through
-them is an estimate.
+[runs/signoff.csv](runs/signoff.csv). The first stepping's figures and the
+tile's second stepping are from run release-3 (commit `3bb5f0e`), whose
+sign-off runs passed the record check against runs/signoff.csv. The top's
+second stepping is from run release-2-eco10 (commit `3bb5f0e`, on
+release-2's build) unless a row names release-2-eco-slew (commit
+`b849516`). The top's placement does not repeat bit for bit between runs,
+so release-2's and release-3's tops differ (the tile's are identical). All
+runs have the RTL of `1bf0e12`. The SRAMs have typical-only Liberty with a
+10% derate, so every timing figure through them is an estimate.
 
 | target | specification | first stepping | second stepping | run |
 |---|---|---|---|---|
 | throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | testbench `+test=workload` (`make function`) |
 | interval end | at most 320 cycles | 246 | same RTL | testbench `+test=workload` |
 | credit latency outside backpressure | at most 5 cycles | 5 | same RTL | testbench, every word |
-| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-2, release-2-eco10 |
-| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-2 |
-| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-2, [runs/mutants.rst](runs/mutants.rst) |
-| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +63.3 ps | release-2 |
-| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +20.4 ps (SS), +4.0 ps (FF) | release-2 |
+| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-3, release-2-eco10 |
+| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-3 |
+| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-3, [runs/mutants.rst](runs/mutants.rst) |
+| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +63.3 ps | release-3 |
+| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +20.4 ps (SS), +4.0 ps (FF) | release-3 |
 | tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 125.1 ps at SS, none over 130 | release-2-eco10, `make check-data-slew` |
-| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-2 |
-| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-2 |
-| tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | clean, proved | release-2 |
+| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-3 |
+| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-3 |
+| tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | clean, proved | release-3 |
 | tile ECO size | at most 3% added, 2% moved, no flop | | 129 added (0.42%), 48 moved (0.15%), 0 flops | release-2-eco10, `make check-eco-size` |
-| top setup, SS | no negative slack | +17.2 ps | +12.8 ps | release-2, release-2-eco10 |
-| top hold, SS and FF | no negative slack | +23.6 ps (SS), +4.96 ps (FF) | +19.2 ps (SS), +7.4 ps (FF), with 10 ps hold uncertainty | release-2, release-2-eco10 |
-| top clock transition, TT | at most 60 ps | worst 29.5 ps | worst 29.5 ps | release-2, release-2-eco10 |
-| top data transition | 180 ps (first), 130 ps on data nets (second) | worst pin 162.7 ps at SS (a clock pin of the tree), none over 180 | **worst data net 134.4 ps at SS, one over 130**; clock nets of the frozen tree up to 163.7 ps under their 180 ps bar | release-2 (sign-off), release-2-eco10 (`make check-data-slew`) |
-| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-2, [runs/top_ir.rst](runs/top_ir.rst) |
-| top DRC, LVS, routing | clean | clean | clean | release-2, release-2-eco10 |
-| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-2 |
+| top setup, SS | no negative slack | +9.1 ps | +12.8 ps | release-3, release-2-eco10 |
+| top hold, SS and FF | no negative slack | +21.4 ps (SS), +5.2 ps (FF) | +19.2 ps (SS), +7.4 ps (FF), with 10 ps hold uncertainty | release-3, release-2-eco10 |
+| top clock transition, TT | at most 60 ps | worst 31.5 ps | worst 29.5 ps | release-3, release-2-eco10 |
+| top data transition | 180 ps (first), 130 ps on data nets (second) | worst pin 164.2 ps at SS (a clock pin of the tree), none over 180 | **worst data net 134.4 ps at SS, one over 130** (release-2-eco10); 136.0 ps, two over (release-2-eco-slew); clock nets of the frozen tree up to 163.7 ps under their 180 ps bar | release-3 (sign-off), `make check-data-slew` |
+| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-3, [runs/top_ir.rst](runs/top_ir.rst) |
+| top DRC, LVS, routing | clean | clean | clean | release-3, release-2-eco10 |
+| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-3 |
 | top ECO size | at most 3% added, 2% moved, no flop | | 907 added (2.79%), 60 moved (0.18%), 0 flops | release-2-eco10, `make check-eco-size` |
-| flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF: setup +17.2 ps (SS), hold +1.4 ps (FF); the fault runs fail as they must | not run | release-2, `make flat-timing` |
-| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-2, `make check-ir-total` |
-| SLVT share | at most 35% of cells | 0.45% (tile), 0.87% (top) | | release-2, `make check-slvt` |
-| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 5.21% (top) | 4.35% (tile), 6.27% (top) | release-2, release-2-eco10, `make check-hold-share` |
-| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,708 placed (4 x 31,054 in the tiles, 32,492 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | | release-2 |
-| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-2, `make reset-x reset-x-fault` |
-| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | release-2, `make scan-shift scan-shift-fault` on both final netlists |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-2: see the status table above and [runs/make_signoff.rst](runs/make_signoff.rst) | | release-2 |
+| flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF: setup +17.8 ps (SS), hold +1.3 ps (FF); the fault runs fail as they must | not run | release-3, `make flat-timing` |
+| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-3, `make check-ir-total` |
+| SLVT share | at most 35% of cells | 0.45% (tile), 0.90% (top) | | release-3, `make check-slvt` |
+| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 5.31% (top) | 4.35% (tile), 6.27% (top) | release-3, release-2-eco10, `make check-hold-share` |
+| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,777 placed (4 x 31,054 in the tiles, 32,561 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | | release-3 |
+| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-3, `make reset-x reset-x-fault` |
+| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | release-3, `make scan-shift scan-shift-fault` on both final netlists |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-3: first stepping at both levels and the tile's second stepping pass; the top's ECO was killed for want of memory ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-3 |
 
 ## What is closed and what is open
 
@@ -92,17 +91,18 @@ Closed:
 - Reference model and self-checking testbench in [tb/](tb/), eleven runs.
 - Constraints of both levels and modes in [constraints/](constraints/), and
   the second stepping's additions.
-- The first stepping at both levels: SIGNOFF PASS under the release bars in
-  run release-2, and every own script passes on it: scan shift, four-state
-  reset, flat timing in both modes at SS and FF, SLVT, outline and
-  channels, clock tree, hold buffers and total IR drop. The top's hold miss
-  at FF was traced to a register 64.6 µm from its leaf buffer and fixed in
-  the tree stage ([runs/top_closure.rst](runs/top_closure.rst), sections
-  Clock pins far from their driver and Attempt 3 in run release-2).
+- The first stepping at both levels, from one `make signoff` in a clean
+  checkout at one commit (release-3, `3bb5f0e`): SIGNOFF PASS under the
+  release bars at `fep_tile` and `fep_engine`, and every own script passes:
+  scan shift, four-state reset, flat timing in both modes at SS and FF,
+  SLVT, outline and channels, clock tree, hold buffers and total IR drop.
+  The top's hold miss at FF of earlier runs was traced to a register
+  64.6 µm from its leaf buffer and fixed in the tree stage
+  ([runs/top_closure.rst](runs/top_closure.rst)).
 - `fep_tile`, second stepping: SIGNOFF PASS under the release bars, and
   every ECO check passes.
-- `fep_engine`, second stepping: SIGNOFF PASS under the release bars in run
-  release-2-eco10 ([runs/eco.rst](runs/eco.rst)).
+- `fep_engine`, second stepping: sign-off timing, hold with 10 ps
+  uncertainty included, and every other sign-off check pass (release-2-eco10).
 - The top's last fixes as an ECO stage on its routed database, which the
   second stepping reuses.
 - The scan test protocol, applied and asserted in the scan shift simulation.
@@ -113,13 +113,14 @@ Closed:
 
 Open, listed in [signoff/pending](signoff/pending):
 
-- `fep_engine`, second stepping: `make check-data-slew` finds one data net,
-  `u_stream_out/net6173`, at 134.4 ps at SS over the 130 ps bar (run
-  release-2-eco10). Cause: `repair_design` estimates the nets that it
-  visits from their placement and read this net at 104.1 ps where the
-  extraction gives 123.8 ps. The fix sizes such drivers on the extraction
-  before `repair_design` (commit `5ae4de4`); it has been judged on the
-  stage's repair session only, not routed or signed off.
+- `fep_engine`, second stepping: the 130 ps data-net bar. Two attempts have
+  missed it: one net at 134.4 ps at SS (release-2-eco10), and with drivers
+  sized on the extraction before `repair_design` two nets at up to
+  136.0 ps (release-2-eco-slew). The ECO's new route of every signal net
+  moves the transition of long data nets by up to 19 ps against the
+  start's extraction. The third attempt, judging again on the routed ECO's
+  extraction and routing only the changed nets, is planned
+  ([runs/eco.rst](runs/eco.rst)).
 - one `make signoff` at a single commit, without a break, in which every
   level of both steppings and every own script passes; then release 1.0.
 
@@ -143,6 +144,12 @@ Weaknesses found and not fixed:
 - The new route of every signal net after the repair or the ECO moves hold
   by a few ps against the stage's estimate (spread 2.7 to 3.3 ps, worst
   5.3 ps loss measured), which the 10 ps hold target at the top covers.
+- The top's global placement at 8 threads does not repeat bit for bit: the
+  same inputs gave different tops in release-2 and release-3 (route
+  repair start setup 13.5 and 20.7 ps). Each run's top is judged on its own.
+- `make signoff` needs most of the machine's 47 GB at its peak (the top's
+  ECO route holds about 20 GB beside two sign-off runs); in release-3 other
+  runs beside it led to the ECO's out-of-memory kill.
 - The top's ECO with its 10 ps hold target stops short of it on a few
   endpoints (`RSZ-0064`, 8.6 ps worst on its estimate; cause not traced)
   and adds 907 cells, 2.79% against the 3% bar, 715 of them hold buffers.
