@@ -382,9 +382,11 @@ Top (3,478 s)::
     ECO repaired, on estimated wires for the changed nets: setup 16.7 ps, hold 8.6 ps
     [INFO DRT-0199]   Number of violations = 0.
 
-Sign-off timing of ``fep_engine-eco``: setup +10.7 ps at SS, hold +17.5 ps
-at SS, +13.2 ps at TT and +7.4 ps at FF. ECO checks on sign-off's export
-and extraction, run by hand with the targets of ``make eco-checks``: 839
+Sign-off of ``fep_engine-eco`` under the release bars: SIGNOFF PASS, 31
+checks; setup +10.7 ps at SS, hold +17.5 ps at SS, +13.2 ps at TT and
++7.4 ps at FF, 33,331 placed cells. ``make eco-checks eco-checks-fault``
+after it (the same figures as a run by hand on sign-off's export before
+the run ended): 839
 cells added (2.58%), 75 moved (0.23%), no flop, hold buffers 6.29%, and
 the data-net transition::
 

@@ -31,5 +31,5 @@ release-3-tile,fep_tile,3bb5f0e,16,GDS and full sign-off under the release bars 
 release-3-tile-eco,fep_tile,3bb5f0e,16,ECO to GDS and full sign-off under the release bars,+63.3 (SS),0,+4.0 (FF; 10 ps hold uncertainty),0,0,31183,4252.5,53.9,,make_signoff.rst
 release-3-top,fep_engine,3bb5f0e,16,GDS and full sign-off under the release bars (make signoff in a clean clone),+9.1 (SS),0,+5.2 (FF),0,0,32561,4451.5,78.6,0.90,make_signoff.rst
 release-3-top-eco,fep_engine,3bb5f0e,16,ECO killed by the out-of-memory killer in its detailed route,,,,,,,,,,make_signoff.rst
-release-2-eco-slew,fep_engine,b849516 (on release-2's build),16,ECO with sizing on the extraction to GDS and full sign-off; make eco-checks targets: two data nets over 130 (136.0 ps at SS),+10.7 (SS),0,+7.4 (FF; 10 ps hold uncertainty),0,0,33331,4512.5,,,eco.rst
+release-2-eco-slew,fep_engine,b849516 (on release-2's build),16,ECO with sizing on the extraction to GDS and full sign-off under the release bars (PASS); make eco-checks: two data nets over 130 (136.0 ps at SS),+10.7 (SS),0,+7.4 (FF; 10 ps hold uncertainty),0,0,33331,4512.5,,,eco.rst
 release-2-eco-slew-tile,fep_tile,b849516 (on release-2's build),16,ECO with sizing on the extraction to GDS and full sign-off under the release bars,+63.3 (SS),0,+4.4 (FF; 10 ps hold uncertainty),0,0,31173,4250.0,,,eco.rst
