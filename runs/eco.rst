@@ -22,6 +22,11 @@ What the stage does
   extraction at both corners, before and after the constraints.
 - Marks the clock nets and clock buffers dont_touch. Clock gates stay free,
   since a dont_touch gate also bars buffers on its enable.
+- On the extraction, sizes up buffers that drive a data net over 117 ps,
+  up to three rounds, and then puts the farther half of the loads of each
+  data net whose wire carries the transition (a wire's part of 15 ps or
+  more, and driver plus twice that part over 117 ps) behind a new buffer
+  (section Third data-transition attempt).
 - Repairs transitions with ``repair_design`` against the data bar, which it
   sets design-wide for the repair only, because ``repair_design`` reads no
   data-path limit. It judges nets by extraction and changed nets by
@@ -411,3 +416,141 @@ planned and not run: judge transitions again after the ECO's route, on
 the extraction of the routed ECO database, size up the drivers of nets
 over the bar, and route only the changed nets again, so that the last
 judgement is made on routed wires.
+
+Third data-transition attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Probes on the build of release-2-eco-slew (the clone of that run, top ECO
+database ``6_1_fill.odb``), 2026-12-24.
+
+*Sizing on the routed extraction, route of the changed nets only.* A probe
+script read the routed top ECO, removed the fill, extracted it in a session
+of its own (as the stage extracts its start) and sized the drivers of data
+nets over 123.5 ps (the bar less 5%)::
+
+    routed transition, extraction 1: 6 data nets over 123.5 ps, worst 136.0 ps
+    u_sweep/u_reduce/u_scale_low/net5263: 136.0 ps, u_sweep/u_reduce/u_scale_low/place5264 sized from BUFx6f_ASAP7_75t_L to BUFx8_ASAP7_75t_L
+    u_sweep/u_reduce/u_scale_low/net5265: 132.5 ps, u_sweep/u_reduce/u_scale_low/place5266 sized from BUFx5_ASAP7_75t_L to BUFx6f_ASAP7_75t_L
+    6 cells resized, 0 moved by legalisation, 12 nets routed again
+
+The flow's extraction gave the same two figures as sign-off's (136.0 and
+132.5 ps). With only those 12 nets stripped of their wires, the detailed
+router started from the other nets' routed wires and found new markers
+all over the die::
+
+    [INFO DRT-0199]   Number of violations = 497.        (0th iteration, 10 min 34 s)
+    Metal Spacing      130 (M1)   266 (M2)   10 (M3)
+        Completing 90% with 409 violations.              (1st iteration)
+
+The probe was stopped in the 1st iteration, as not converging in a
+useful time; a route from the routed database's own wires had not
+converged in the first stepping either (runs/top_closure.rst). This
+approach is dropped.
+
+*Cause of the moves.* The same three nets timed on the start's
+extraction and on the routed ECO's (a timing session of its own, both corners
+loaded, worst of rise and fall):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (loads)
+     - driver, start
+     - worst load, start
+     - driver, routed ECO
+     - worst load, routed ECO
+     - wire's part, start and routed
+   * - ``u_sweep/u_reduce/u_scale_low/net5263`` (34)
+     - 85.3 ps (``BUFx5``)
+     - 125.6 ps
+     - 71.2 ps (``BUFx6f``)
+     - 136.0 ps
+     - 40.3 and 64.8 ps
+   * - ``u_sweep/u_reduce/u_scale_low/net5265`` (23)
+     - 85.1 ps
+     - 116.9 ps
+     - 86.5 ps
+     - 132.5 ps
+     - 31.8 and 46.0 ps
+   * - ``net6372`` (64)
+     - 101.6 ps
+     - 113.2 ps
+     - 104.8 ps
+     - 127.8 ps
+     - 11.6 and 23.0 ps
+
+Their wire capacitance moved by 4 to 5% (11.7 to 12.2 fF on
+``net5263``), and over the whole top the ratio of routed to start wire
+capacitance averages 0.97 to 1.02 by size class: the new route is not
+longer, but its tree to the farthest loads is more resistive, and the
+wire's part of the transition grew 1.45 to 2.0 times. A larger driver
+does not reach that part: ``net5263``'s new ``BUFx6f`` took 14 ps off
+the driver and the net still lost 10 ps.
+
+*Fix: loads split behind a buffer.* On the start's extraction, after the
+sizing rounds, each data net with at least four loads whose driver
+transition plus twice its wire's part exceeds 117 ps gets a buffer at the
+centre of its farther half of loads, which then hang on it
+(``split_wire_nets`` in the ECO stage, factor ``FEP_ECO_WIRE_FACTOR`` in
+each level's configuration). The new buffer's nets are then judged by the
+repair on their placement, as before.
+
+*Run eco3-top* (2026-12-24, commit of this change, in the build of
+release-2-eco-slew): the top's ECO stage run by hand on the same repaired
+top and the same tile ECO views as release-2-eco-slew, into a flow variant
+of its own (``eco3``), with the split. Its lines::
+
+    ECO start: setup 17.2 ps, hold -0.0 ps
+    extracted transition, round 3: 83 nets over 117 ps
+    wire-bound transition: 88 nets over 117 ps with 2.0 times a wire's part of 15 ps or more
+    u_sweep/u_reduce/u_scale_low/net5263: driver 70.6 ps, worst load 115.8 ps, 17 of 34 loads behind u_sweep/u_reduce/u_scale_low/eco_split11738 (BUFx6f_ASAP7_75t_L) at 141.1 154.4 um
+    [INFO RSZ-0038] Inserted 115 buffers in 62 nets.
+    [INFO RSZ-0032] Inserted 26 hold buffers.
+    ECO repaired, on estimated wires for the changed nets: setup 17.8 ps, hold 8.6 ps
+    1105 cells changed (0 moved without a new master), 2107 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.          (route 39 min 47 s, 22.0 GB peak)
+
+The routed database was then extracted by the stage's own extraction
+script and judged by the project's checks on that extraction (the flow's
+extraction gave sign-off's figures on release-2-eco-slew's two nets to
+0.1 ps); no sign-off run was made on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2-eco-slew (sign-off)
+     - eco3-top (flow extraction)
+     - bar
+   * - worst data net, SS
+     - 136.0 ps, 2 over
+     - 124.8 ps (``u_frames/_1238_``), none over
+     - 130 ps
+   * - worst data net, FF
+     - 132.7 ps
+     - 95.6 ps
+     - 130 ps
+   * - setup, SS
+     - +10.7 ps
+     - +9.7 ps
+     - 0
+   * - hold, SS and FF
+     - +17.5 and +7.4 ps
+     - +17.2 and +7.2 ps
+     - 0, with 10 ps uncertainty
+   * - cells added (``make check-eco-size``)
+     - 839 (2.58%)
+     - 917 (2.82%)
+     - 975 (3%)
+   * - cells moved
+     - 75 (0.23%)
+     - 73 (0.22%)
+     - 650 (2%)
+   * - hold buffers (``make check-hold-share``)
+     - 6.29%
+     - 6.28%
+     - 8%
+
+The split costs 78 more cells, which leaves 58 under the 3% bar. The fix is
+judged on the flow's extraction only; the sign-off of the top with it, and
+the tile's ECO with it, come with the next full ``make signoff``.

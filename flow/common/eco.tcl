@@ -150,6 +150,116 @@ proc size_up_drivers {misses ladder next_step} {
   return $sized
 }
 
+# Transition at a net's driver and at its worst load pin, in the parasitics
+# of the moment.
+proc pin_slew {pin} {
+  set worst 0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# LOADS SPLIT BEHIND A BUFFER
+# On long nets with many loads the wire, not the driver, sets the worst
+# transition, and the new route moves that part most. In run
+# release-2-eco-slew, u_sweep/u_reduce/u_scale_low/net5263 (34 loads) had
+# 85.3 ps at its driver and 125.6 ps at its worst load on the start's
+# extraction; after the new route the driver, sized up, gave 71.2 ps and the
+# worst load 136.0 ps, so the wire's part grew from 40.3 to 64.8 ps. Two
+# more nets over 123 ps after the route grew by 1.45 and 2.0 times
+# (runs/eco.rst, section Third data-transition attempt). A net with at
+# least four loads whose wire's part is at least wire_min, and whose driver
+# transition plus the given factor times its wire's part exceeds the limit,
+# gets a buffer at the centre of its farther half of loads, which then hang
+# on the buffer. Nets whose driver sets the transition are left to the
+# sizing rounds and the repair, as before. The new buffer's nets are
+# estimated from placement by the repair that follows.
+proc split_wire_nets {limit factor wire_min} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || [llength $loads] < 4} {
+      continue
+    }
+    set driver_slew [pin_slew $driver]
+    set worst 0
+    foreach pin $loads {
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+    set wire [expr {$worst - $driver_slew}]
+    if {$wire >= $wire_min && $driver_slew + $factor * $wire > $limit} {
+      lappend candidates [list $net $driver $loads $driver_slew $worst]
+    }
+  }
+  utl::report [format "wire-bound transition: %d nets over %.0f ps with %.1f times a wire's part of %.0f ps or more" \
+    [llength $candidates] $limit $factor $wire_min]
+  set split 0
+  foreach candidate $candidates {
+    lassign $candidate net driver loads driver_slew worst
+    set driver_term [sta::sta_to_db_pin $driver]
+    lassign [$driver_term getAvgXY] ok dx dy
+    if {!$ok} {
+      continue
+    }
+    set placed {}
+    foreach pin $loads {
+      set term [sta::sta_to_db_pin $pin]
+      lassign [$term getAvgXY] ok x y
+      if {$ok} {
+        lappend placed [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
+      }
+    }
+    set placed [lsort -real -index 0 $placed]
+    set far [lrange $placed [expr {[llength $placed] / 2}] end]
+    set cx 0
+    set cy 0
+    set far_pins {}
+    foreach load $far {
+      lassign $load distance x y pin
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+      lappend far_pins $pin
+    }
+    set cx [expr {$cx / [llength $far]}]
+    set cy [expr {$cy / [llength $far]}]
+    set driver_master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![regexp {_(ASAP7_75t_[RLS]+)$} $driver_master -> flavour]} {
+      set flavour ASAP7_75t_L
+    }
+    set cell BUFx4_$flavour
+    if {[regexp {^(BUFx[0-9]+f?_ASAP7_75t_[RLS]+)$} $driver_master]} {
+      set cell $driver_master
+    }
+    # The buffer joins the driver's module, under a name made unique there.
+    # Net and pins go as objects, since bus names read as patterns.
+    set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $far_pins \
+      -buffer_name eco_split -net_name eco_split_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    if {$inst eq "NULL"} {
+      error "ECO: no buffer was inserted on [get_full_name $net]"
+    }
+    set name [$inst getName]
+    incr split
+    $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $inst setPlacementStatus PLACED
+    utl::report [format "%s: driver %.1f ps, worst load %.1f ps, %d of %d loads behind %s (%s) at %.1f %.1f um" \
+      [get_full_name $net] $driver_slew $worst [llength $far] [llength $loads] $name $cell \
+      [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+  }
+  return $split
+}
+
 # DATA TRANSITION
 # repair_design reads only the design-wide transition limit, not the one for
 # data paths, so the data bar is set design-wide while it runs. Clock nets
@@ -175,6 +285,7 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
     }
     read_parasitics $spef
   }
+  split_wire_nets $slew_limit $::env(FEP_ECO_WIRE_FACTOR) $::env(FEP_ECO_WIRE_MIN)
 }
 repair_design -slew_margin $::env(FEP_ECO_SLEW_MARGIN) -cap_margin $::env(FEP_ECO_SLEW_MARGIN) -verbose
 

@@ -96,3 +96,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_MACRO_LIBS)
 export FEP_ECO_SETUP_MARGIN = 10
 export FEP_ECO_HOLD_MARGIN  = 5
 export FEP_ECO_SLEW_MARGIN  = 10
+# A data net whose wire's part of the transition is 15 ps or more, and whose
+# driver transition plus twice that part exceeds the bar less the margin,
+# gets a buffer for its farther loads: the new route grew the wire's part
+# of three long nets of the top by 1.45 to 2.0 times, by 11 to 25 ps
+# (flow/common/eco.tcl, split_wire_nets).
+export FEP_ECO_WIRE_FACTOR  = 2
+export FEP_ECO_WIRE_MIN     = 15
