@@ -495,7 +495,7 @@ centre of its farther half of loads, which then hang on it
 each level's configuration). The new buffer's nets are then judged by the
 repair on their placement, as before.
 
-*Run eco3-top* (2026-12-24, commit of this change, in the build of
+*Run eco3-top* (2026-12-24, commit ``de736ba``, in the build of
 release-2-eco-slew): the top's ECO stage run by hand on the same repaired
 top and the same tile ECO views as release-2-eco-slew, into a flow variant
 of its own (``eco3``), with the split. Its lines::
