@@ -551,6 +551,20 @@ extraction gave sign-off's figures on release-2-eco-slew's two nets to
      - 6.28%
      - 8%
 
-The split costs 78 more cells, which leaves 58 under the 3% bar. The fix is
-judged on the flow's extraction only; the sign-off of the top with it, and
-the tile's ECO with it, come with the next full ``make signoff``.
+The split costs 78 more cells, which leaves 58 under the 3% bar.
+
+*Run eco3-tile* (same commit and build): the tile's ECO stage by hand on
+the first stepping's tile, into variant ``eco3``, at 3 threads beside
+other runs (route 55 min). It split 21 nets, then ``repair_design``
+inserted 27 buffers in 16 nets and the repair 92 hold buffers (setup
++60.8 ps, hold +5.0 ps on its estimate); the route ended with no
+violations. Judged as the top was, on the flow's extraction: worst data
+net 121.3 ps at SS (``net386``, a ``u_tables`` output towards its port
+buffer) and 95.3 ps at FF, none over 130 (release-2-eco-slew: 124.0 ps
+at SS); setup +60.1 ps at SS, hold +19.2 ps at SS and +4.3 ps at FF;
+140 cells added (0.45%), 49 moved (0.16%), no flop; hold buffers 4.35%.
+
+Both fixes are judged on the flow's extraction only. The top's ECO above
+read the tile ECO views of release-2-eco-slew, not those of eco3-tile.
+Sign-off of both levels with the split comes with the next full
+``make signoff``.

@@ -34,3 +34,4 @@ release-3-top-eco,fep_engine,3bb5f0e,16,ECO killed by the out-of-memory killer i
 release-2-eco-slew,fep_engine,b849516 (on release-2's build),16,ECO with sizing on the extraction to GDS and full sign-off under the release bars (PASS); make eco-checks: two data nets over 130 (136.0 ps at SS),+10.7 (SS),0,+7.4 (FF; 10 ps hold uncertainty),0,0,33331,4512.5,,,eco.rst
 release-2-eco-slew-tile,fep_tile,b849516 (on release-2's build),16,ECO with sizing on the extraction to GDS and full sign-off under the release bars,+63.3 (SS),0,+4.4 (FF; 10 ps hold uncertainty),0,0,31173,4250.0,,,eco.rst
 eco3-top,fep_engine,de736ba (on release-2-eco-slew's build),16,ECO with the split of wire-bound data nets to a routed database; flow extraction only (no sign-off run): worst data net 124.8 ps at SS,+9.7 (SS; flow),,+7.2 (FF; flow; 10 ps hold uncertainty),0,0,,,,,eco.rst
+eco3-tile,fep_tile,de736ba (on release-2-eco-slew's build),16,ECO with the split of wire-bound data nets to a routed database; flow extraction only (no sign-off run): worst data net 121.3 ps at SS,+60.1 (SS; flow),,+4.3 (FF; flow; 10 ps hold uncertainty),0,0,,,,,eco.rst
