@@ -112,10 +112,16 @@ signoff-engine-eco: engine-eco
 	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_SECOND) > build/signoff-fep_engine-eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_engine-eco.log; exit $$status
 
-# The project's own scripts, with each one's fault run.
+# The project's own scripts, with each one's fault run. The reset check and
+# its fault run build the same simulator, so they run in turn: side by side
+# under make signoff's jobs, one ran the other's half-written build (run
+# release-4).
 project-checks:
-	$(MAKE) -k reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault checks checks-fault \
-	  eco-checks eco-checks-fault
+	@status=0; \
+	$(MAKE) -j 1 -k reset-x reset-x-fault || status=1; \
+	$(MAKE) -k scan-shift scan-shift-fault flat-timing flat-timing-fault checks checks-fault \
+	  eco-checks eco-checks-fault || status=1; \
+	exit $$status
 
 # Both steppings of every level from a clean checkout to GDS, the hand-off
 # views, the four sign-off runs and the project's own scripts. After the

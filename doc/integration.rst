@@ -389,16 +389,14 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-Run release-3 (runs/make_signoff.rst), one ``make signoff`` from a clean
-checkout at one commit, signs off the first stepping at the tile and the
-top under the release bars, and flat timing across both levels passes on
-it. The second stepping's tile passes sign-off and its ECO checks. The
-second stepping's top passes sign-off timing (runs release-2-eco10 and
-release-2-eco-slew), but some of its data nets reach 134 to 136 ps at the
-slow corner against the 130 ps bar (runs/eco.rst), so it is not signed
-off. The README's status table gives the state of each level and stepping
-and the run behind it. Views from a level that has not passed every check
-are for trial integration only.
+Release 1.0 is commit ``fcae8dc``. Run release-4 (runs/make_signoff.rst),
+one ``make signoff`` from a clean checkout at that commit, signs off both
+steppings at the tile and the top under the release bars and builds the
+hand-off views of both; flat timing across both levels passes on it. The
+second stepping's top meets the 130 ps data-net bar by 0.8 ps at the slow
+corner (129.2 ps, measured by the project's own check). The README's
+status table gives the state of each level and stepping and the run
+behind it.
 
 These figures are estimates or not yet final:
 

@@ -280,3 +280,89 @@ came from running other flows beside ``make signoff``; ``make signoff``
 alone kept within the machine's memory in release-2. The routed top
 picture of the README is release-3's first-stepping top
 (``flow/common/layout_image.tcl`` on its repaired database).
+
+Run release-4
+-------------
+
+Run release-4 is ``make signoff`` in a fourth clean clone with an empty
+build folder, at commit ``fcae8dc`` from start to end, started on
+2026-12-24 at 20:50, threads pinned as before. Beside it ran, at a lower
+priority and with the kernel told to kill them first when out of memory
+(``oom_score_adj`` 1000): the probes and ECO runs of the third
+data-transition attempt on release-2-eco-slew's build (runs/eco.rst), one
+test of ``.ci/run``, and the project's data-transition check on the
+top's ECO by the flow's extraction. Nothing was killed.
+
+The tile's netlist and figures repeat release-3's. The top's placement
+again differs (route repair start: setup 25.9 ps, hold -16.2 ps; 235
+hold buffers).
+
+.. list-table:: Steps of run release-4, from ``build/signoff-times.txt``
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping
+     - 3,271 s
+     - clean route
+   * - ``fep_tile`` sign-off, release bars
+     - 2,301 s
+     - SIGNOFF PASS, 29 checks: setup +60.8 ps (SS), hold +24.2 ps (SS),
+       +5.5 ps (FF)
+   * - ``fep_tile`` ECO and its views
+     - 2,520 s
+     - clean route; 27 buffers from ``repair_design``, 92 hold buffers
+   * - ``fep_engine`` to GDS and its route repair
+     - 6,734 s
+     - clean route; repair start setup +25.9 ps, hold -16.2 ps; 235 hold
+       buffers
+   * - ``fep_tile-eco`` sign-off, release bars
+     - 2,326 s
+     - SIGNOFF PASS, 30 checks: setup +63.3 ps (SS), hold +20.4 ps (SS),
+       +4.4 ps (FF)
+   * - ``fep_engine`` ECO
+     - 3,225 s
+     - clean route; start setup +13.1 ps, hold -0.9 ps; 110 buffers from
+       ``repair_design``, 2 hold buffers; on its estimate setup +13.1 ps,
+       hold +7.7 ps
+   * - hand-off views of both steppings
+     - 272 s
+     - written
+   * - ``fep_engine`` sign-off, release bars
+     - 3,904 s
+     - SIGNOFF PASS, 30 checks: setup +13.4 ps (SS), hold +14.1 ps (SS),
+       +13.1 ps (TT), +4.1 ps (FF); 32,508 placed cells, 4,446 um2; clock
+       transition 32.9 ps; IR drop 1.29%
+   * - ``fep_engine-eco`` sign-off, release bars
+     - 3,866 s
+     - SIGNOFF PASS, 31 checks: setup +4.7 ps (SS), hold +21.5 ps (SS),
+       +14.5 ps (TT), +7.1 ps (FF); 33,294 placed cells, 4,510.5 um2
+   * - the project's own scripts and their fault runs
+     - 851 s
+     - exit 2, from the four-state reset check alone (below). Every other
+       script passes: scan shift at both levels (4 and 21 chains), flat
+       timing in both modes at SS and FF, SLVT, outline and channels,
+       clock tree, hold buffers, IR total; the second stepping's checks:
+       cells added 119 (0.38%) and 786 (2.42%), moved 65 at the top
+       (0.20%), no flop, worst data net 124.0 ps (tile) and 129.2 ps
+       (top, ``u_stream_out/net6173``) at SS, 105.4 and 120.5 ps at FF,
+       none over 130 ps; every fault run fails or passes as it must
+
+The four-state reset check failed with ``build/reset_x/sim:17425: syntax
+error``: under ``make signoff``'s jobs, the check and its fault run, which
+build the same simulator into the same file, ran side by side, and one ran
+the other's half-written build. The fault run itself reported that the
+check failed without reset, as it must. Run by hand in the same build after
+the run ended, ``make reset-x`` passes (no control output unknown in 400
+cycles after reset). Fixed in the commit after this record: the two run in
+turn.
+
+So release-4 gives, at one commit from a clean checkout, SIGNOFF PASS under
+the release bars for both steppings at both levels, the hand-off views of
+both, and every own script passing except the reset check's in-run
+failure above. The top's worst data net, 129.2 ps at SS, is 0.8 ps under
+the bar; the ECO stage of that commit has no split of wire-bound nets, and
+since the top's placement does not repeat, another run of the same commit
+can miss it (release-2-eco-slew: 136.0 ps). The routed top picture of the
+README is release-4's first-stepping top.

@@ -35,3 +35,7 @@ release-2-eco-slew,fep_engine,b849516 (on release-2's build),16,ECO with sizing 
 release-2-eco-slew-tile,fep_tile,b849516 (on release-2's build),16,ECO with sizing on the extraction to GDS and full sign-off under the release bars,+63.3 (SS),0,+4.4 (FF; 10 ps hold uncertainty),0,0,31173,4250.0,,,eco.rst
 eco3-top,fep_engine,de736ba (on release-2-eco-slew's build),16,ECO with the split of wire-bound data nets to a routed database; flow extraction only (no sign-off run): worst data net 124.8 ps at SS,+9.7 (SS; flow),,+7.2 (FF; flow; 10 ps hold uncertainty),0,0,,,,,eco.rst
 eco3-tile,fep_tile,de736ba (on release-2-eco-slew's build),16,ECO with the split of wire-bound data nets to a routed database; flow extraction only (no sign-off run): worst data net 121.3 ps at SS,+60.1 (SS; flow),,+4.3 (FF; flow; 10 ps hold uncertainty),0,0,,,,,eco.rst
+release-4-tile,fep_tile,fcae8dc,16,GDS and full sign-off under the release bars (make signoff in a clean clone),+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
+release-4-top,fep_engine,fcae8dc,16,GDS and full sign-off under the release bars (make signoff in a clean clone),+13.4 (SS),0,+4.1 (FF),0,0,32508,4446.0,78.6,,make_signoff.rst
+release-4-tile-eco,fep_tile,fcae8dc,16,ECO to GDS and full sign-off under the release bars (make signoff in a clean clone); worst data net 124.0 ps at SS,+63.3 (SS),0,+4.4 (FF; 10 ps hold uncertainty),0,0,31173,4250.0,,,make_signoff.rst
+release-4-top-eco,fep_engine,fcae8dc,16,ECO to GDS and full sign-off under the release bars (make signoff in a clean clone); worst data net 129.2 ps at SS,+4.7 (SS),0,+7.1 (FF; 10 ps hold uncertainty),0,0,33294,4510.5,,,make_signoff.rst
