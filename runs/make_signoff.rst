@@ -355,7 +355,7 @@ build the same simulator into the same file, ran side by side, and one ran
 the other's half-written build. The fault run itself reported that the
 check failed without reset, as it must. Run by hand in the same build after
 the run ended, ``make reset-x`` passes (no control output unknown in 400
-cycles after reset). Fixed in the commit after this record: the two run in
+cycles after reset). Fixed with this record (commit ``b241695``): the two run in
 turn.
 
 So release-4 gives, at one commit from a clean checkout, SIGNOFF PASS under
