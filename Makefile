@@ -119,7 +119,8 @@ signoff-engine-eco: engine-eco
 project-checks:
 	@status=0; \
 	$(MAKE) -j 1 -k reset-x reset-x-fault || status=1; \
-	$(MAKE) -k scan-shift scan-shift-fault flat-timing flat-timing-fault checks checks-fault \
+	$(MAKE) -k scan-shift scan-shift-fault flat-timing flat-timing-fault flat-timing-eco flat-timing-eco-fault \
+	  checks checks-fault \
 	  eco-checks eco-checks-fault || status=1; \
 	exit $$status
 

@@ -53,8 +53,10 @@ Running it
 
 ::
 
-   make flat-timing          # func and shift at SS and FF, logs in build/flat
-   make flat-timing-fault    # the two fault runs below
+   make flat-timing              # func and shift at SS and FF, logs in build/flat
+   make flat-timing-fault        # the two fault runs below
+   make flat-timing-eco          # the same on the second stepping, logs in build/flat-eco
+   make flat-timing-eco-fault    # its fault run (section Second stepping)
 
 The top ``Makefile`` must include ``scripts/flat.mk`` for these targets. The
 fragment also runs alone with ``make -f scripts/flat.mk``.
@@ -369,3 +371,55 @@ fix made now is in the hold repair. The route repair of the top reads
 takes the ``clk`` inputs as changing 25 ps before the budget's start, so
 their hold is repaired against the flat reference too. Sign-off reads the
 functional constraints unchanged.
+
+Second stepping
+---------------
+
+``make flat-timing-eco`` runs the same four sessions on the second
+stepping's sign-off runs (``build/signoff/fep_tile-eco`` and
+``build/signoff/fep_engine-eco``). Each mode's constraints are joined with
+``constraints/fep_engine_eco.sdc`` under ``build/flat-eco/sdc``, in the
+order in which the second stepping's sign-off configurations read them, so
+the hold uncertainty is 10 ps. The target fails before any session when a
+joined file does not set that uncertainty exactly once;
+``make flat-timing-eco-fault`` drops the line from a copy of the ECO
+constraints and must see that failure. The sessions themselves are the
+first stepping's, whose fault runs are above. ``make project-checks`` runs
+both targets.
+
+The fault runs of the first stepping now write their SPEF under
+``build/flat/fault/spef``: under ``make signoff``'s jobs they ran beside
+``make flat-timing``, which rewrites ``build/flat/spef``.
+
+Run by hand on release-4's build (commit ``fcae8dc``, ``make signoff`` in a
+clean clone), with the targets of the commit that adds them; the first
+stepping's sessions were run again in the same way to show that the joined
+constraints leave them unchanged.
+
+.. list-table:: Flat timing on release-4, worst slack in ps, flat against sign-off's run of the top
+   :header-rows: 1
+
+   * - stepping, corner
+     - setup, func
+     - hold, func and shift
+   * - first, SS
+     - +22.9 / +13.4
+     - +14.1 / +14.1
+   * - first, FF
+     - +232.6 / +210.3
+     - +1.5 / +4.1
+   * - second, SS
+     - +23.4 / +4.7
+     - +20.4 / +21.5
+   * - second, FF
+     - +230.5 / +207.6
+     - +1.1 / +7.1
+
+Every session of both steppings passes with no unannotated driver and no
+unread line; the fault runs fail on their planted faults. The second
+stepping's worst hold at FF, +1.1 ps, is on the scan inputs of
+``g_tile[0].u_tile`` (``u_sweep/read_addr[0]``, ``u_lower/add_valid``),
+paths inside the tile. Sign-off's own run of the ECO'd tile gives
++4.4 ps as its worst hold at FF; in the flat session the tile's clock
+arrives through the top's tree, and the 3.3 ps between the two figures is
+not traced. The margin is thin but positive.

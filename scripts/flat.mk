@@ -36,19 +36,34 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libs" FLAT_TOP=fep_engine FLAT_TILE
   $(FLAT_STA) scripts/flat_timing.tcl > $(6) 2>&1
 endef
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-eco flat-timing-eco-fault
+
+# The constraints of one mode. FLAT_SDC_ADD names files that sign-off reads
+# after the mode's own, as the second stepping's configurations do; they are
+# joined into one file under FLAT_WORK. Argument: mode.
+FLAT_SDC_ADD ?=
+flat_sdc = $(if $(strip $(FLAT_SDC_ADD)),$(FLAT_WORK)/sdc/fep_engine_$(1).sdc,constraints/fep_engine_$(1).sdc)
+
 
 # Every session runs, so that all tables print, and any one that fails fails
 # the target.
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
+	@$(if $(strip $(FLAT_SDC_ADD)),mkdir -p $(FLAT_WORK)/sdc && \
+	  for mode in $(FLAT_MODES); do \
+	    sdc=$(FLAT_WORK)/sdc/fep_engine_$$mode.sdc; \
+	    cat constraints/fep_engine_$$mode.sdc $(FLAT_SDC_ADD) > $$sdc || exit 1; \
+	    if [ -n "$(FLAT_ECO_CHECK)" ] && [ "$$(grep -c '^set_clock_uncertainty -hold 10 ' $$sdc)" != 1 ]; then \
+	      echo "FLAT TIMING FAIL: the joined constraints of $$mode do not set the hold uncertainty of 10 ps once"; exit 1; \
+	    fi; \
+	  done,:)
 	@status=0; \
 	for pair in $(FLAT_CORNERS); do \
 	  corner=$${pair%%:*}; liberty=$${pair##*:}; \
 	  $(call flat_spef,$${corner}) || { echo "$$corner  FLAT TIMING FAIL: SPEF of $$corner cannot be read"; status=1; continue; }; \
 	  for mode in $(FLAT_MODES); do \
 	    log=$(FLAT_WORK)/$${mode}_$${corner}.log; \
-	    $(call flat_session,$${mode},$${corner},$${liberty},constraints/fep_engine_$${mode}.sdc,$(FLAT_SPEF)/fep_tile_$${corner}.spef,$${log}) \
+	    $(call flat_session,$${mode},$${corner},$${liberty},$(call flat_sdc,$${mode}),$(FLAT_SPEF)/fep_tile_$${corner}.spef,$${log}) \
 	      || status=1; \
 	    sed -n '/^figure /,/^$$/p' $$log | sed "s/^/$$mode $$corner  /"; \
 	    grep -E '^(FLAT TIMING|session time)' $$log | sed "s/^/$$mode $$corner  /"; \
@@ -75,6 +90,9 @@ define flat_expect
 	fi
 endef
 
+# The fault runs write their SPEF apart, since make signoff runs them beside
+# flat-timing, which rewrites its own.
+flat-timing-fault: FLAT_SPEF = $(FLAT_FAULT)/spef
 flat-timing-fault:
 	@mkdir -p $(FLAT_FAULT)
 	$(call flat_spef,FF)
@@ -85,3 +103,29 @@ flat-timing-fault:
 	$(call flat_expect,$(call flat_session,func,FF,FAST,$(FLAT_FAULT)/hold.sdc,$(FLAT_SPEF)/fep_tile_FF.spef,$(FLAT_FAULT)/hold.log),$(FLAT_FAULT)/hold.log,^hold WNS .* FAIL$$)
 	awk -f scripts/flat_drop_net.awk $(FLAT_SPEF)/fep_tile_FF.spef > $(FLAT_FAULT)/tile_FF.spef
 	$(call flat_expect,$(call flat_session,func,FF,FAST,constraints/fep_engine_func.sdc,$(FLAT_FAULT)/tile_FF.spef,$(FLAT_FAULT)/spef.log),$(FLAT_FAULT)/spef.log,^unannotated drivers .* FAIL$$)
+
+# SECOND STEPPING
+# The same sessions on the second stepping's sign-off runs, with its hold
+# uncertainty of 10 ps read after each mode's constraints, as its sign-off
+# configurations read them. The joined constraints must carry that line
+# once, or the target fails before any session.
+FLAT_ECO_WORK = build/flat-eco
+
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing FLAT_WORK=$(FLAT_ECO_WORK) \
+	  FLAT_TILE_RUN=build/signoff/fep_tile-eco FLAT_ENGINE_RUN=build/signoff/fep_engine-eco \
+	  FLAT_SDC_ADD=$(or $(FLAT_ECO_SDC),constraints/fep_engine_eco.sdc) FLAT_ECO_CHECK=1
+
+flat-timing-eco-fault:
+	@mkdir -p $(FLAT_ECO_WORK)/fault
+	grep -v '^set_clock_uncertainty -hold 10 ' constraints/fep_engine_eco.sdc > $(FLAT_ECO_WORK)/fault/eco.sdc
+	@if $(MAKE) --no-print-directory flat-timing-eco FLAT_ECO_SDC=$(FLAT_ECO_WORK)/fault/eco.sdc \
+	    FLAT_ECO_WORK=$(FLAT_ECO_WORK)/fault > $(FLAT_ECO_WORK)/fault/run.log 2>&1; then \
+	  cat $(FLAT_ECO_WORK)/fault/run.log; echo "flat timing of the second stepping passed without its hold uncertainty"; exit 1; \
+	fi; \
+	cat $(FLAT_ECO_WORK)/fault/run.log; \
+	if grep -q '^FLAT TIMING FAIL: the joined constraints' $(FLAT_ECO_WORK)/fault/run.log; then \
+	  echo "flat timing of the second stepping failed on the missing hold uncertainty, as it must"; \
+	else \
+	  echo "flat timing of the second stepping failed, but not on the missing hold uncertainty"; exit 1; \
+	fi

@@ -68,7 +68,7 @@ estimate.
 | top DRC, LVS, routing | clean | clean | clean | release-3, release-2-eco10 |
 | top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-3 |
 | top ECO size | at most 3% added, 2% moved, no flop | | 786 added (2.42%), 65 moved (0.20%), 0 flops | release-4, `make check-eco-size` |
-| flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF: setup +17.8 ps (SS), hold +1.3 ps (FF); the fault runs fail as they must | not run | release-3, `make flat-timing` |
+| flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF: setup +17.8 ps (SS), hold +1.3 ps (FF); the fault runs fail as they must | pass in both modes at SS and FF with 10 ps hold uncertainty: setup +23.4 ps (SS), hold +1.1 ps (FF), run by hand on release-4's build after the run ([runs/flat_timing.rst](runs/flat_timing.rst), section Second stepping) | release-3, `make flat-timing`; `make flat-timing-eco` |
 | total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-3, `make check-ir-total` |
 | SLVT share | at most 35% of cells | 0.45% (tile), 0.90% (top) | | release-3, `make check-slvt` |
 | hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 5.23% (top) | 4.35% (tile), 6.25% (top) | release-4, `make check-hold-share` |
