@@ -120,6 +120,7 @@ project-checks:
 	@status=0; \
 	$(MAKE) -j 1 -k reset-x reset-x-fault || status=1; \
 	$(MAKE) -k scan-shift scan-shift-fault flat-timing flat-timing-fault flat-timing-eco flat-timing-eco-fault \
+	  flat-timing-scan-en flat-timing-scan-en-fault flat-timing-scan-en-eco \
 	  checks checks-fault \
 	  eco-checks eco-checks-fault || status=1; \
 	exit $$status
@@ -189,4 +190,7 @@ help:
 	@echo "make tile-final        fep_tile to GDS; engine-final the same for the top"
 	@echo "make handoff           GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels"
 	@echo "make signoff           every level to GDS, then signoff and the project's own checks"
+	@echo "make project-checks    the project's own checks and their fault runs, on a finished build"
+	@echo "make flat-timing       both levels flat in both modes at SS and FF; flat-timing-eco the second stepping"
+	@echo "make flat-timing-scan-en  paths from scan_en by the scan test protocol, flat"
 	@echo "make coverage          line and branch coverage of the testbench through signoff"

@@ -352,9 +352,12 @@ stopped:
 
 Each change of ``scan_en`` must lie at least 10 ns after the last rising
 edge of either clock and at least 10 ns before the next, and no capture is
-clocked at the functional period. No mode times ``scan_en`` itself. Its
-slowest path was measured at about 3.0 ns against those 10 ns (Taffeta-FEP
-specification, section Clocks, resets and modes). The scan shift
+clocked at the functional period. Neither mode's constraints time
+``scan_en`` itself; the project's flat timing of ``scan_en`` times it by
+that protocol across both levels. On run release-4 it reaches the farthest
+of its 18,744 enables in 3.05 ns at SS (setup slack +7.21 ns in the first
+stepping, +7.19 ns in the second; run record Flat timing across the levels, section
+Scan enable). The scan shift
 simulation passes through all 21 chains of the top's final netlist with one
 capture, and through the tile's four (run record Scan shift simulation). It
 holds both resets inactive, so a capture with a reset asserted is untested.

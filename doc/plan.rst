@@ -596,12 +596,17 @@ This protocol is what makes the functional constraints' setup false path from
 ``scan_en`` safe. The flow leaves ``scan_en`` free in those constraints so
 that hold repair sees the scan paths, and the false path keeps it from
 repairing the setup of a signal that never has to settle within the
-functional period. Note that no mode times these paths, because the shift
-constraints hold ``scan_en`` at 1. We timed them once on the routed layouts
-at SS with that case analysis removed. ``scan_en`` reaches the farthest spine
-flop in 1.73 ns and the farthest tile pin in 1.12 ns, and inside the tile the
-farthest scan enable 1.89 ns after the pin. That is about 3.0 ns against the
-10 ns that the protocol gives.
+functional period. Neither mode's constraints time these paths, because the
+shift constraints hold ``scan_en`` at 1. The project's flat timing of
+``scan_en`` (``make flat-timing-scan-en``) times them across both levels: it
+reads the shift constraints, frees ``scan_en`` and launches it from a virtual
+clock of the shift period, so that it must settle within one shift period
+after the clocks' edge at the ports and may change no earlier than one
+period after it, as the protocol keeps it. On run release-4's first
+stepping at SS, ``scan_en`` reaches its farthest enable, a clock gate in
+tile 0, in 3.05 ns, for a setup slack of +7.21 ns, and all 18,744 scan
+enable pins are reached (record Flat timing across the levels, section Scan
+enable).
 
 Resets are synchronous and active low: ``rst_n`` for ``clk`` and
 ``reg_rst_n`` for ``reg_clk``. ASAP7 scan flops have no asynchronous reset.

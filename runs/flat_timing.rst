@@ -57,6 +57,9 @@ Running it
    make flat-timing-fault        # the two fault runs below
    make flat-timing-eco          # the same on the second stepping, logs in build/flat-eco
    make flat-timing-eco-fault    # its fault run (section Second stepping)
+   make flat-timing-scan-en      # paths from scan_en, first stepping (section Scan enable)
+   make flat-timing-scan-en-eco  # the same on the second stepping
+   make flat-timing-scan-en-fault
 
 The top ``Makefile`` must include ``scripts/flat.mk`` for these targets. The
 fragment also runs alone with ``make -f scripts/flat.mk``.
@@ -423,3 +426,68 @@ paths inside the tile. Sign-off's own run of the ECO'd tile gives
 +4.4 ps as its worst hold at FF; in the flat session the tile's clock
 arrives through the top's tree, and the 3.3 ps between the two figures is
 not traced. The margin is thin but positive.
+
+Scan enable
+-----------
+
+Neither mode's constraints time the paths from ``scan_en``: the functional
+constraints hold it at 0, or leave it free with a setup false path, and the
+shift constraints hold it at 1. ``make flat-timing-scan-en`` runs a flat
+session at SS and at FF on the shift constraints followed by
+``constraints/fep_engine_scan_en.sdc``, which removes that case analysis and
+launches ``scan_en`` from a virtual clock of the shift period with no
+latency: at the latest at its edge (input delay 0 for setup), at the
+earliest one period after it (input delay 10 ns for hold), as the scan test
+protocol of the specification (section Clocks, resets and modes) keeps it.
+With ``FLAT_SCAN_EN=scan_en`` the session adds four rows: the worst setup
+and hold slack of the paths from the port, the count of scan enable pins
+(``SE`` of every flop and clock gate), and the count of those that no timed
+path from the port reaches, which must be 0. It prints the worst setup and
+hold path from the port in full. The ordinary rows of the session judge the
+whole design in shift mode with ``scan_en`` free. The second stepping's
+sessions (``make flat-timing-scan-en-eco``) also read its 10 ps hold
+uncertainty.
+
+``make flat-timing-scan-en-fault`` runs two sessions at SS that must fail
+on their own rows: ``scan_en`` changing 8 ns after the edge, so 2 ns before
+the next (``scan_en setup WNS`` -790.7 ps, FAIL), and a false path from
+``scan_en`` to one scan enable pin (``scan enables untimed`` 1, naming
+``core_rst_n$_DFF_P_/SE``, FAIL). Both failed as they must.
+
+Run by hand on release-4's build (commit ``fcae8dc``) with the targets of
+the commit that adds them:
+
+.. list-table:: Paths from scan_en on release-4, flat, ps
+   :header-rows: 1
+
+   * - stepping, corner
+     - setup slack
+     - hold slack
+     - scan enables reached
+   * - first, SS
+     - +7,209.3
+     - +9,627.4
+     - 18,744 of 18,744
+   * - first, FF
+     - +8,423.1
+     - +9,739.9
+     - 18,744 of 18,744
+   * - second, SS
+     - +7,192.7
+     - +9,642.5
+     - 18,744 of 18,744
+   * - second, FF
+     - +8,409.8
+     - +9,744.8
+     - 18,744 of 18,744
+
+Every session passes with no unread line. The worst setup path at SS runs
+from the port through the top's buffers (1.14 ns at the last of them,
+before the tile pin) and the tile's scan enable tree to the clock gate
+``g_tile[0].u_tile/u_lower/u_write_gate/u_icg``, where it arrives at
+3.05 ns against a required time of 10.26 ns: about a third of the shift
+period. The specification's earlier figure, from one timing by hand, was
+about 3.0 ns. The path passes about 50 buffers, whose names show where they
+come from: placement buffering (``place*``), the transition repair
+(``load_slew*``, ``wire*``) and hold buffers (``hold*``), since the flow
+handles ``scan_en`` as an ordinary net of high fanout.

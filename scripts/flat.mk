@@ -36,7 +36,8 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libs" FLAT_TOP=fep_engine FLAT_TILE
   $(FLAT_STA) scripts/flat_timing.tcl > $(6) 2>&1
 endef
 
-.PHONY: flat-timing flat-timing-fault flat-timing-eco flat-timing-eco-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-eco flat-timing-eco-fault \
+  flat-timing-scan-en flat-timing-scan-en-fault flat-timing-scan-en-eco
 
 # The constraints of one mode. FLAT_SDC_ADD names files that sign-off reads
 # after the mode's own, as the second stepping's configurations do; they are
@@ -129,3 +130,60 @@ flat-timing-eco-fault:
 	else \
 	  echo "flat timing of the second stepping failed, but not on the missing hold uncertainty"; exit 1; \
 	fi
+
+# SCAN ENABLE
+# No mode times scan_en: the functional constraints hold it at 0 and the
+# shift constraints at 1. These sessions read the shift constraints and then
+# constraints/fep_engine_scan_en.sdc, which frees it and launches it from a
+# virtual clock of the shift period, as the scan test protocol allows, and
+# they judge every path from it and that every scan enable pin is reached.
+# Each stepping's sessions keep their own folder, since make signoff runs them beside
+# the other sessions. FLAT_SCAN_EN_SDC replaces the scan enable's
+# constraints for the fault runs.
+FLAT_SCAN_EN_WORK ?= build/flat-scan-en
+FLAT_SCAN_EN_SDC ?= constraints/fep_engine_scan_en.sdc
+
+flat-timing-scan-en:
+	@mkdir -p $(FLAT_SCAN_EN_WORK)
+	@cat constraints/fep_engine_shift.sdc $(FLAT_SDC_ADD) $(FLAT_SCAN_EN_SDC) > $(FLAT_SCAN_EN_WORK)/shift.sdc
+	@status=0; \
+	for pair in $(FLAT_CORNERS); do \
+	  corner=$${pair%%:*}; liberty=$${pair##*:}; \
+	  $(call flat_spef,$${corner}) || { echo "$$corner  FLAT TIMING FAIL: SPEF of $$corner cannot be read"; status=1; continue; }; \
+	  log=$(FLAT_SCAN_EN_WORK)/scan_en_$${corner}.log; \
+	  export FLAT_SCAN_EN=scan_en; \
+	  $(call flat_session,shift,$${corner},$${liberty},$(FLAT_SCAN_EN_WORK)/shift.sdc,$(FLAT_SPEF)/fep_tile_$${corner}.spef,$${log}) \
+	    || status=1; \
+	  sed -n '/^figure /,/^$$/p' $$log | sed "s/^/scan_en $$corner  /"; \
+	  grep -E '^(FLAT TIMING|session time)' $$log | sed "s/^/scan_en $$corner  /"; \
+	done; \
+	exit $$status
+flat-timing-scan-en: FLAT_WORK = $(FLAT_SCAN_EN_WORK)
+
+# The same on the second stepping, whose ECO may buffer the scan enable's
+# nets, with its 10 ps hold uncertainty read after the shift constraints.
+flat-timing-scan-en-eco:
+	@$(MAKE) --no-print-directory flat-timing-scan-en FLAT_SCAN_EN_WORK=build/flat-eco-scan-en \
+	  FLAT_TILE_RUN=build/signoff/fep_tile-eco FLAT_ENGINE_RUN=build/signoff/fep_engine-eco \
+	  FLAT_SDC_ADD=constraints/fep_engine_eco.sdc
+
+# Two faults at the slow corner: scan_en changing 2 ns before a shift edge,
+# which the scan tree cannot meet, and one scan enable pin cut from it by a
+# false path, which must be counted as untimed.
+FLAT_SCAN_EN_FAULT = build/flat-scan-en-fault
+
+flat-timing-scan-en-fault:
+	@mkdir -p $(FLAT_SCAN_EN_FAULT)
+	sed 's/^set_input_delay -max 0 -clock scan_clk /set_input_delay -max 8000 -clock scan_clk /' \
+	  constraints/fep_engine_scan_en.sdc > $(FLAT_SCAN_EN_FAULT)/late.sdc
+	@test "$$(grep -c '^set_input_delay -max 8000 -clock scan_clk ' $(FLAT_SCAN_EN_FAULT)/late.sdc)" = 1 || \
+	  { echo "the late fault was not planted"; exit 1; }
+	{ cat constraints/fep_engine_scan_en.sdc; \
+	  echo 'set_false_path -from [get_ports scan_en] -to [lindex [get_pins -hierarchical */SE] 0]'; } \
+	  > $(FLAT_SCAN_EN_FAULT)/cut.sdc
+	$(call flat_expect,$(MAKE) --no-print-directory flat-timing-scan-en FLAT_CORNERS=SS:SLOW \
+	  FLAT_SCAN_EN_WORK=$(FLAT_SCAN_EN_FAULT)/late FLAT_SCAN_EN_SDC=$(FLAT_SCAN_EN_FAULT)/late.sdc \
+	  > $(FLAT_SCAN_EN_FAULT)/late.log 2>&1,$(FLAT_SCAN_EN_FAULT)/late.log,^scan_en SS  scan_en setup WNS .* FAIL$$)
+	$(call flat_expect,$(MAKE) --no-print-directory flat-timing-scan-en FLAT_CORNERS=SS:SLOW \
+	  FLAT_SCAN_EN_WORK=$(FLAT_SCAN_EN_FAULT)/cut FLAT_SCAN_EN_SDC=$(FLAT_SCAN_EN_FAULT)/cut.sdc \
+	  > $(FLAT_SCAN_EN_FAULT)/cut.log 2>&1,$(FLAT_SCAN_EN_FAULT)/cut.log,^scan_en SS  scan enables untimed +1 .* FAIL$$)

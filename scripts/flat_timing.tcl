@@ -49,6 +49,9 @@ set accepted {
 # Paths between clk and reg_clk are bounded by set_max_delay, so they need no
 # common period.
 lappend accepted {^Warning 1010: No common period was found between clocks (clk and reg_clk|reg_clk and clk)\.$}
+# The scan enable's own constraints launch it from a virtual clock, which the
+# session's set_propagated_clock on every clock names.
+lappend accepted {^Warning 450: .*, virtual clock scan_clk can not be propagated\.$}
 set unread {}
 
 proc captured {step script} {
@@ -200,6 +203,59 @@ quiet "timing" {
 foreach check {setup hold} {
   if {abs([set ${check}_wns]) > 1e9} {
     stop "no $check check was timed"
+  }
+}
+
+# SCAN ENABLE
+# With FLAT_SCAN_EN naming the scan enable port, and constraints that free it
+# and launch it from a clock of the shift period, the session also judges
+# the paths from that port: their worst setup and hold slack, and every scan
+# enable pin (SE) of a cell, which must be the end of a timed path from it.
+set scan_en ""
+if {[info exists ::env(FLAT_SCAN_EN)]} {
+  set scan_en [string trim $::env(FLAT_SCAN_EN)]
+}
+if {$scan_en ne ""} {
+  set scan_port [get_ports -quiet $scan_en]
+  if {[llength $scan_port] != 1} {
+    stop "$top has no port $scan_en"
+  }
+  set enables {}
+  foreach pin [get_pins -hierarchical -quiet */SE] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend enables [get_full_name $pin]
+    }
+  }
+  if {![llength $enables]} {
+    stop "no scan enable pin was found"
+  }
+  set scan_ends {}
+  set scan_wns {max "" min ""}
+  quiet "paths from $scan_en" {
+    foreach side {max min} {
+      foreach end [find_timing_paths -from $scan_port -path_delay $side -group_path_count 1000000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+        set pin [get_full_name [get_property $end endpoint]]
+        set slack [expr {[get_property $end slack] * [sta::unit_scale time] / $ps}]
+        if {[dict get $scan_wns $side] eq "" || $slack < [dict get $scan_wns $side]} {
+          dict set scan_wns $side $slack
+        }
+        if {$side eq "max"} {
+          dict set scan_ends $pin 1
+        }
+      }
+    }
+  }
+  foreach side {max min} {
+    if {[dict get $scan_wns $side] eq ""} {
+      stop "no [expr {$side eq "max" ? "setup" : "hold"}] path from $scan_en was timed"
+    }
+  }
+  set scan_untimed {}
+  foreach pin $enables {
+    if {![dict exists $scan_ends $pin]} {
+      lappend scan_untimed $pin
+    }
   }
 }
 
@@ -384,6 +440,14 @@ foreach check {setup hold} {
   row "$check WNS" $wns $reference "at least 0" [judge $wns]
   row "$check TNS" $tns [figure ${check}_tns_${mode}_${corner}_ns] "at least 0" [judge $tns]
 }
+if {$scan_en ne ""} {
+  set wns [dict get $scan_wns max]
+  row "$scan_en setup WNS" $wns "" "at least 0" [judge $wns]
+  set wns [dict get $scan_wns min]
+  row "$scan_en hold WNS" $wns "" "at least 0" [judge $wns]
+  row "scan enables" [llength $enables] "" "no bar" -
+  row "scan enables untimed" [llength $scan_untimed] "" 0 [expr {[llength $scan_untimed] ? "FAIL" : "pass"}]
+}
 row "unannotated drivers" [llength $missing] "" 0 [expr {[llength $missing] ? "FAIL" : "pass"}]
 row "unloaded drivers" $unloaded "" "no bar" -
 row "unread lines" [llength $unread] "" 0 [expr {[llength $unread] ? "FAIL" : "pass"}]
@@ -410,6 +474,25 @@ foreach row $rows {
 }
 foreach name [lrange $missing 0 19] {
   puts "unannotated: $name"
+}
+if {$scan_en ne ""} {
+  foreach name [lrange $scan_untimed 0 19] {
+    puts "scan enable untimed: $name"
+  }
+  foreach side {max min} {
+    set text [captured "paths from $scan_en" {
+      report_checks -from $scan_port -path_delay $side -format full_clock_expanded -digits 1
+    }]
+    puts ""
+    foreach line [split $text \n] {
+      if {[regexp {^(Warning|Error)} $line] && ![known $line]} {
+        puts "unread: paths from $scan_en: $line"
+        incr faults
+      } elseif {[string trim $line] ne ""} {
+        puts $line
+      }
+    }
+  }
 }
 foreach line [lrange $unread 0 19] {
   puts "unread: $line"

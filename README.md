@@ -74,6 +74,7 @@ estimate.
 | hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 5.23% (top) | 4.35% (tile), 6.25% (top) | release-4, `make check-hold-share` |
 | cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,777 placed (4 x 31,054 in the tiles, 32,561 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | | release-3 |
 | no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-3 in its run; release-4 by hand after its run, where the in-run check clashed with its fault run, `make reset-x reset-x-fault` |
+| `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.21 ns at SS (arrival 3.05 ns at the farthest enable), 18,744 of 18,744 enables reached; the fault runs fail as they must | setup +7.19 ns at SS, all enables reached | release-4 by hand after the run, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
 | scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | release-3, `make scan-shift scan-shift-fault` on both final netlists |
 | `make signoff` from a clean checkout | every level of both steppings, with times | release-4: SIGNOFF PASS for both steppings at both levels and hand-off views; every own script passes except the reset check's in-run clash (passes by hand) ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-4 |
 
@@ -101,7 +102,8 @@ Closed:
   second stepping reuses.
 - The scan test protocol, applied and asserted in the scan shift simulation.
 - The project's own scripts: scan shift simulation, four-state reset check,
-  flat timing, SLVT share, outline and channels, clock tree, hold-buffer
+  flat timing of both steppings, flat timing of `scan_en` by the scan test
+  protocol (which neither mode's constraints time), SLVT share, outline and channels, clock tree, hold-buffer
   share, total IR drop, and the second stepping's size and transition
   checks, each with a fault run that must fail.
 
@@ -131,8 +133,6 @@ Weaknesses found and not fixed:
 - The top's tree reaches the tiles' registers 20 ps (FF) to 50 ps (SS)
   before the spine's, where the architecture asks for one arrival. The
   top's repair covers it for hold; the tree itself is not rebalanced.
-- No mode times `scan_en`; the scan protocol gives it 10 ns and it was
-  timed once at about 3 ns.
 - The top's abstract shows its supplies only as small pins at the west
   edge, and the M9 straps as obstruction; the chip's bumps connect from the
   DEF or GDS (integration notes, section Power).
