@@ -272,8 +272,11 @@ R5 and R6 come from the clean run release-1 over both steppings.
      - medium
      - The protocol (``scan_en`` changes only with the clocks stopped, 10 ns
        either side) is in the specification, and the scan shift simulation
-       applies and asserts it. The paths were timed once at about 3 ns.
-     - ``make scan-shift scan-shift-fault``
+       applies and asserts it. The project's flat timing of ``scan_en``
+       times the paths by that protocol in every project check run:
+       3.05 ns to the farthest enable at SS, slack +7.2 ns, every enable
+       reached.
+     - ``make scan-shift scan-shift-fault``, ``make flat-timing-scan-en``
    * - R4
      - The planned size of about 123,000 cells was kept while the design
        placed 156,523.
@@ -308,3 +311,16 @@ R5 and R6 come from the clean run release-1 over both steppings.
        ECO stage and measured by the project's own transition check at
        each corner, as the statement of work's ECO section foresees.
      - ``make check-data-slew``, runs/eco.rst
+   * - R7
+     - In the clean run release-5 the top's first stepping missed setup at
+       SS by 3.4 ps on a pair link input, and its second stepping missed
+       the 130 ps data-net bar on one of the link's nets (142.6 ps). The
+       link's input flops take the clock 62 to 71 ps before the register
+       from which the port budgets count, and each input carries seven
+       hold buffers from the repair's 10 ps hold target with the 25 ps
+       flat lead of R2. Release-4 met both with the same flow.
+     - high
+     - Open. The fix is at the cause, the top's tree: the link's flops and
+       the tiles' registers at the spine's arrival, which also removes the
+       flat lead. Until then a rebuild of the top is not sure to sign off.
+     - top sign-off run, ``make check-data-slew``, runs/make_signoff.rst

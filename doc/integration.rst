@@ -392,14 +392,21 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-Release 1.0 is commit ``fcae8dc``. Run release-4 (runs/make_signoff.rst),
-one ``make signoff`` from a clean checkout at that commit, signs off both
-steppings at the tile and the top under the release bars and builds the
-hand-off views of both; flat timing across both levels passes on it. The
-second stepping's top meets the 130 ps data-net bar by 0.8 ps at the slow
-corner (129.2 ps, measured by the project's own check). The README's
-status table gives the state of each level and stepping and the run
-behind it.
+Release 1.0 is commit ``fcae8dc``. Run release-4 (run record make signoff
+over both steppings), one ``make signoff`` from a clean checkout at that
+commit, signs off both steppings at the tile and the top under the release
+bars and builds the hand-off views of both; flat timing across both levels
+passes on it. The second stepping's top meets the 130 ps data-net bar by
+0.8 ps at the slow corner (129.2 ps, measured by the project's own check).
+The views described here are those that run's ``make handoff`` built.
+
+A later run of the same first-stepping flow, release-5 at commit
+``2698ef7``, shows how thin the top's margins are on the pair link: its top
+missed setup at SS by 3.4 ps on one pair link input, and its second
+stepping missed the data-net bar on one of the link's nets (142.6 ps). The
+top's placement does not repeat between runs, so a rebuild of the release
+commit is not sure to sign off. The README's status table gives the state
+of each level and stepping and the run behind it.
 
 These figures are estimates or not yet final:
 

@@ -427,6 +427,14 @@ paths inside the tile. Sign-off's own run of the ECO'd tile gives
 arrives through the top's tree, and the 3.3 ps between the two figures is
 not traced. The margin is thin but positive.
 
+On release-5's build (commit ``2698ef7``, ``make signoff`` in a clean
+clone), run by hand after the run with the targets of the commit that adds
+them, every session of the second stepping passes again: setup +1.8 ps at
+SS (sign-off +1.8 ps), hold +19.2 ps at SS and +0.9 ps at FF (sign-off
++7.4 ps); the fault run fails as it must. The first stepping's sessions ran
+inside that run's own project checks: setup +1.0 ps at SS (sign-off
+-3.4 ps, the top's miss), hold +1.4 ps at FF.
+
 Scan enable
 -----------
 
@@ -480,6 +488,11 @@ the commit that adds them:
      - +8,409.8
      - +9,744.8
      - 18,744 of 18,744
+
+On release-5's build, run by hand the same way, every session passes
+again: setup slack +7.20 ns at SS and +8.42 ns at FF in both steppings,
+hold +9.6 ns or more, all 18,744 enables reached; both fault runs fail as
+they must.
 
 Every session passes with no unread line. The worst setup path at SS runs
 from the port through the top's buffers (1.14 ns at the last of them,

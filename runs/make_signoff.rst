@@ -366,3 +366,182 @@ the bar; the ECO stage of that commit has no split of wire-bound nets, and
 since the top's placement does not repeat, another run of the same commit
 can miss it (release-2-eco-slew: 136.0 ps). The routed top picture of the
 README is release-4's first-stepping top.
+
+Run release-5
+-------------
+
+Run release-5 is ``make signoff`` in a fifth clean clone with an empty
+build folder, at commit ``2698ef7`` from start to end, started on
+2026-12-25 at 02:44, threads pinned as before. That commit adds to
+release-4's the ECO's split of wire-bound data nets (``de736ba``) and runs
+the four-state reset check and its fault run in turn. Beside it ran, at a
+lower priority and with the kernel told to kill them first when out of
+memory: the flat timing sessions of the second stepping and of ``scan_en``
+on release-4's build (runs/flat_timing.rst), and recording runs of
+``fep_tile`` and ``fep_tile-eco`` (``signoff run --record --out`` in a
+second clone of the same commit reading this build). A recording run of
+``fep_engine`` was started too and stopped by hand once the top's run had
+failed, so that no figure of a failing top is recorded.
+
+The tile's netlist and figures repeat release-3's and release-4's. The
+top's placement again differs: the route repair started at setup +27.9 ps
+and hold -18.4 ps on the flow's extraction (release-4: +25.9 ps and
+-16.2 ps) and inserted 221 hold buffers.
+
+.. list-table:: Steps of run release-5, from ``build/signoff-times.txt``
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping
+     - 2,812 s
+     - clean route
+   * - ``fep_tile`` sign-off, release bars
+     - 2,113 s
+     - SIGNOFF PASS, 29 checks: setup +60.8 ps (SS), hold +24.2 ps (SS),
+       +5.5 ps (FF), as in release-4
+   * - ``fep_tile`` ECO and its views
+     - 1,997 s
+     - clean route; 27 buffers from ``repair_design``, 21 split buffers,
+       92 hold buffers
+   * - ``fep_engine`` to GDS and its route repair
+     - 5,937 s
+     - clean route; repair start setup +27.9 ps, hold -18.4 ps; 221 hold
+       buffers; on its estimate setup +16.8 ps, hold +4.5 ps
+   * - ``fep_tile-eco`` sign-off, release bars
+     - 2,201 s
+     - SIGNOFF PASS: setup +59.7 ps (SS), hold +19.2 ps (SS), +4.3 ps (FF)
+   * - ``fep_engine`` ECO
+     - 2,759 s
+     - clean route; start setup -3.2 ps, hold -2.7 ps on the flow's
+       extraction; 87 buffers from ``repair_design``, 96 split buffers,
+       577 hold buffers (RSZ-0064); 1,018 cells changed; on its estimate
+       setup +10.2 ps, hold +7.2 ps
+   * - hand-off views of both steppings
+     - 297 s
+     - written
+   * - ``fep_engine`` sign-off, release bars
+     - 3,701 s
+     - SIGNOFF FAIL on ``slack`` alone (29 passed):
+       ``setup/func/SS: -0.003397 ns``, ``pair_data[43]`` to
+       ``u_link_rx/rx_data[43]``, 1 of 8,181 endpoints; hold +18.4 ps (SS),
+       +11.7 ps (TT), +2.3 ps (FF); 32,598 placed cells, 4,453.3 um2;
+       clock transition 30.6 ps; IR drop 1.29%
+   * - ``fep_engine-eco`` sign-off, release bars
+     - 3,179 s
+     - SIGNOFF PASS, 31 checks: setup +1.8 ps (SS), hold +18.4 ps (SS),
+       +11.5 ps (TT), +7.4 ps (FF); 33,398 placed cells, 4,524.6 um2
+   * - the project's own scripts and their fault runs
+     - 610 s
+     - exit 2, from the top's data-net transition alone (below). The
+       four-state reset check passes in the run and fails without reset, as
+       it must. Scan shift at both levels (4 and 21 chains), flat timing in
+       both modes at SS and FF (setup +1.0 ps at SS, hold +1.4 ps at FF),
+       SLVT (0.45% and 0.97%), outline and channels, clock tree, hold
+       buffers (4.21% and 5.36%), IR total (1.99% VDD, 2.11% VSS) pass;
+       the second stepping's checks: cells added 140 (0.45%) and 800
+       (2.45%), moved 49 and 85, no flop, hold buffers 4.35% and 6.28%,
+       worst data net 121.3 ps (tile) at SS and 95.3 and 86.4 ps at FF
+       pass; the top at SS fails. Every fault run fails or passes as it
+       must
+
+The top's first stepping misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's own line::
+
+    fail setup/func/SS: -0.003397 ns (at least 0), pair_data[43] to u_link_rx/rx_data[43]$_DFF_P_/D; 1 of 8181 endpoints miss, by 0.003397 ns in all
+
+The next four endpoints are the same kind of path, ``pair_data[44]``,
+``[30]``, ``[20]`` and ``[33]`` into their ``u_link_rx/rx_data`` flops, at
++0.7 to +2.8 ps. In release-4 the worst setup endpoints of the top were
+the same kind (``pair_data[36]``, ``[49]``, ``[22]``) at +13.4 to
++17.0 ps. Read from sign-off's path reports at SS:
+
+.. list-table:: Worst pair link input path at SS, sign-off's reports
+   :header-rows: 1
+
+   * - figure
+     - release-4 (``pair_data[36]``)
+     - release-5 (``pair_data[43]``)
+   * - clock arrival at the budget's reference register
+     - 560.4 ps
+     - 563.3 ps
+   * - clock arrival at the capturing ``u_link_rx`` flop
+     - 498.0 ps
+     - 492.5 ps
+   * - capture before the reference
+     - 62.4 ps
+     - 70.8 ps
+   * - hold buffers on the input path
+     - 7
+     - 7
+   * - slack
+     - +13.4 ps
+     - -3.4 ps
+
+The port budget counts from the register nearest the mean clock arrival of
+the spine's registers, which sits behind a clock gate of the frame banks.
+The link's input flops hang on the tree's ungated register branch and see
+the clock 62 to 71 ps earlier at SS, which the input path loses from its
+setup budget. The same paths carry seven hold buffers each: the route
+repair repairs hold to a 10 ps target with the ``clk`` inputs taken as
+changing 25 ps before the budget's start (the flat lead of
+``constraints/fep_engine_flat.sdc``, from the tree reaching the tiles'
+registers before the spine's). The repair kept setup at +16.8 ps on its
+estimate of the changed nets, and the new route took the worst of these
+paths to -3.4 ps, a loss of at least 20 ps against the 10 ps setup margin.
+The top's ECO, which starts from this database, finds the same miss on the
+flow's extraction (-3.2 ps) and repairs it.
+
+So the limiter of the top's setup is a window on the pair link's inputs
+that both runs show, whose width depends on the placement of the tree and
+the hold buffers, which do not repeat. Its causes are the tree's
+arrivals: the link's flops early against the budget's reference at SS, and
+the tiles' registers early against the spine's, which sets the flat lead.
+The fix at the cause is in the top's tree and needs the top's flow from the
+tree on and a full run; it is not made in this session.
+
+The top's second stepping misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's data-net transition check on sign-off's export of the
+top's ECO, at SS::
+
+    worst data-net transition (ps)          142.6      130.0  FAIL
+    data nets over the bar                      1          0  FAIL
+        142.6  u_link_rx/_061_  u_link_rx/word_data[24]$_DFF_P_/QN  u_link_rx/_242_/A
+        123.6  u_frames/_1257_  u_frames/_2856_/Y  u_frames/place5045/A
+
+The net is a flop's output in the pair link. The ECO's log names it neither
+among the nets it sized in its three rounds on the flow's extraction (119,
+90 and 85 nets over 117 ps) nor among the 96 nets it split, so it lay
+under the ECO's own bar of 117 ps before the stage, and its new route took
+it to 142.6 ps. The change list holds no cell on it. The split worked on the
+nets that it took: the next worst net is 123.6 ps, and the tile's worst
+fell from 124.0 ps (release-4) to 121.3 ps. The ECO adds 577 hold buffers
+at this top, against 2 in release-4; whether they crowd the route near
+this net, and so lengthened it, is not checked.
+
+For the record, the first stepping's top in this run has 24 data nets over
+130 ps at SS, worst 146.6 ps (``make check-data-slew`` by hand on its
+sign-off export; its own bar is 180 ps).
+
+Recording runs
+~~~~~~~~~~~~~~
+
+The recording runs of ``fep_tile`` (2,896 s) and ``fep_tile-eco``
+(3,065 s), in a second clone at ``2698ef7`` that read this run's build,
+passed (28 checks each, record written). The tile's rows of
+runs/signoff.csv came out unchanged; the ECO'd tile's rows are those of
+this run (setup +59.7 ps, hold +4.3 ps at FF, with the split). The top's
+rows are release-1's, within 2% of which both of release-5's top runs
+passed the record check.
+
+So release-5, at one commit from a clean checkout, signs off the tile in
+both steppings and the top's second stepping, and runs every own script in
+the run, the reset check included, but the top's first stepping misses
+setup by 3.4 ps and its second stepping misses the data-net bar on one
+net. Release 1.0 stays at release-4's commit ``fcae8dc``. The routed top
+picture of the README stays release-4's.

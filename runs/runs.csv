@@ -39,3 +39,7 @@ release-4-tile,fep_tile,fcae8dc,16,GDS and full sign-off under the release bars 
 release-4-top,fep_engine,fcae8dc,16,GDS and full sign-off under the release bars (make signoff in a clean clone),+13.4 (SS),0,+4.1 (FF),0,0,32508,4446.0,78.6,,make_signoff.rst
 release-4-tile-eco,fep_tile,fcae8dc,16,ECO to GDS and full sign-off under the release bars (make signoff in a clean clone); worst data net 124.0 ps at SS,+63.3 (SS),0,+4.4 (FF; 10 ps hold uncertainty),0,0,31173,4250.0,,,make_signoff.rst
 release-4-top-eco,fep_engine,fcae8dc,16,ECO to GDS and full sign-off under the release bars (make signoff in a clean clone); worst data net 129.2 ps at SS,+4.7 (SS),0,+7.1 (FF; 10 ps hold uncertainty),0,0,33294,4510.5,,,make_signoff.rst
+release-5-tile,fep_tile,2698ef7,16,GDS and full sign-off under the release bars (make signoff in a clean clone),+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
+release-5-top,fep_engine,2698ef7,16,GDS and full sign-off under the release bars (make signoff in a clean clone); SIGNOFF FAIL on setup at SS (pair_data[43]),-3.4 (SS),-3.4,+2.3 (FF),0,0,32598,4453.3,78.6,,make_signoff.rst
+release-5-tile-eco,fep_tile,2698ef7,16,ECO with the split of wire-bound data nets to GDS and full sign-off under the release bars (make signoff in a clean clone),+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
+release-5-top-eco,fep_engine,2698ef7,16,ECO with the split of wire-bound data nets to GDS and full sign-off under the release bars (make signoff in a clean clone),+1.8 (SS),0,+7.4 (FF; 10 ps hold uncertainty),0,0,33398,4524.6,78.7,,make_signoff.rst

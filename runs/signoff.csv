@@ -49,15 +49,15 @@ fep_tile,wire_length_um,142511
 fep_tile-eco,bench_credit_latency,5
 fep_tile-eco,bench_interval_end_cycles,246
 fep_tile-eco,bench_pairs_per_kcycle,1000
-fep_tile-eco,cell_area_um2,4252.48
+fep_tile-eco,cell_area_um2,4252.84
 fep_tile-eco,core_area_um2,13043.9
 fep_tile-eco,die_area_um2,13542
 fep_tile-eco,excepted_endpoints,0
 fep_tile-eco,exceptions,2
-fep_tile-eco,hold_slack_ns,0.003956
+fep_tile-eco,hold_slack_ns,0.004308
 fep_tile-eco,period_ns,1.176
-fep_tile-eco,power_mw,26.0138
-fep_tile-eco,setup_slack_ns,0.063308
+fep_tile-eco,power_mw,26.0148
+fep_tile-eco,setup_slack_ns,0.059659
 fep_tile-eco,synth_cells,28170
 fep_tile-eco,timed_endpoints,16348
-fep_tile-eco,wire_length_um,142741
+fep_tile-eco,wire_length_um,142847

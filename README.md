@@ -24,24 +24,37 @@ the release bars for both steppings at `fep_tile` and at `fep_engine`, and
 builds the hand-off views of both. Every own script passes in it except the
 four-state reset check, which failed in the run from a clash with its own
 fault run (both built the same simulator side by side) and passes when run
-by hand in the same build; the clash is fixed after the release. State by
-level and stepping:
+by hand in the same build.
+
+**The top is not signed off at the current commits.** Run release-5, one
+`make signoff` in a clean clone at commit `2698ef7` (release-4's flow, plus
+the ECO's split of wire-bound data nets and the reset check run in turn)
+on 2026-12-25, gives SIGNOFF PASS for `fep_tile` in both steppings and for
+`fep_engine-eco`, and every own script passes in the run, the reset check
+included, but two: `fep_engine`'s first stepping fails sign-off on setup at
+SS by 3.4 ps on one pair link input (`pair_data[43]`), and the second
+stepping's top misses the 130 ps data-net bar on one net (142.6 ps at SS,
+`u_link_rx/_061_`). Both lie on the pair link's port registers, and
+release-4 met both with the same first-stepping flow: the top's placement
+does not repeat, and its margins there are a few ps (section What is
+closed and what is open). State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS under the release bars (release-4) | SIGNOFF PASS under the release bars (release-4); every ECO check passes |
-| `fep_engine` | SIGNOFF PASS under the release bars (release-4), hold +4.1 ps at FF; flat timing across both levels passes | SIGNOFF PASS under the release bars (release-4), hold +7.1 ps at FF with 10 ps uncertainty; every ECO check passes, worst data net 129.2 ps at SS against 130 ps |
+| `fep_tile` | SIGNOFF PASS under the release bars (release-4 and release-5, the same tile) | SIGNOFF PASS under the release bars (release-4; release-5 with the split, setup +59.7 ps, hold +4.3 ps at FF); every ECO check passes |
+| `fep_engine` | SIGNOFF PASS under the release bars in release-4 (hold +4.1 ps at FF); **SIGNOFF FAIL in release-5**, setup -3.4 ps at SS on `pair_data[43]`; flat timing passes in both | SIGNOFF PASS under the release bars in release-4 and release-5 (setup +1.8 ps at SS, hold +7.4 ps at FF with 10 ps uncertainty); worst data net 129.2 ps at SS in release-4, **142.6 ps in release-5** against 130 ps |
 
 RTL freeze is at commit `1bf0e12`.
 
 ## Targets and results
 
 Figures come from the runs named in [runs/runs.csv](runs/runs.csv) and
-[runs/signoff.csv](runs/signoff.csv). Both steppings' sign-off figures are
-from run release-4 (commit `fcae8dc`), whose four sign-off runs passed the
-record check against runs/signoff.csv; rows that name another run say so.
-The top's placement does not repeat bit for bit between runs (the tile's
-does). All runs have the RTL of `1bf0e12`. The SRAMs have typical-only
+[runs/signoff.csv](runs/signoff.csv). The sign-off figures come from run
+release-4 (commit `fcae8dc`, the release) and run release-5 (commit
+`2698ef7`, the current flow), each named in its row; every sign-off run of
+both passed the record check against runs/signoff.csv, whose tile rows are
+release-5's recording runs and whose top rows are release-1's. The top's
+placement does not repeat bit for bit between runs (the tile's does). All runs have the RTL of `1bf0e12`. The SRAMs have typical-only
 Liberty with a 10% derate, so every timing figure through them is an
 estimate.
 
@@ -53,30 +66,30 @@ estimate.
 | bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-3, release-2-eco10 |
 | coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-3 |
 | mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-3, [runs/mutants.rst](runs/mutants.rst) |
-| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +63.3 ps | release-4 |
-| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +20.4 ps (SS), +4.4 ps (FF) | release-4 |
-| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 124.0 ps at SS, none over 130 | release-4, `make check-data-slew` |
+| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +59.7 ps with the split (release-5); +63.3 ps without it (release-4) | release-4, release-5 |
+| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +19.2 ps (SS), +4.3 ps (FF) (release-5) | release-4, release-5 |
+| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 121.3 ps at SS, 95.3 ps at FF, none over 130 (release-5, with the split; 124.0 ps without it in release-4) | release-5, `make check-data-slew` |
 | tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-3 |
 | tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-3 |
 | tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | clean, proved | release-3 |
-| tile ECO size | at most 3% added, 2% moved, no flop | | 119 added (0.38%), 49 moved (0.16%), 0 flops | release-4, `make check-eco-size` |
-| top setup, SS | no negative slack | +13.4 ps | +4.7 ps | release-4 |
-| top hold, SS and FF | no negative slack | +14.1 ps (SS), +4.1 ps (FF) | +21.5 ps (SS), +7.1 ps (FF), with 10 ps hold uncertainty | release-4 |
+| tile ECO size | at most 3% added, 2% moved, no flop | | 140 added (0.45%), 49 moved (0.16%), 0 flops | release-5, `make check-eco-size` |
+| top setup, SS | no negative slack | +13.4 ps (release-4); **-3.4 ps (release-5)**, on `pair_data[43]`, 1 of 8,181 endpoints | +4.7 ps (release-4), +1.8 ps (release-5) | release-4, release-5 |
+| top hold, SS and FF | no negative slack | +14.1 ps (SS), +4.1 ps (FF) (release-4); +18.4 ps, +2.3 ps (release-5) | +21.5 ps (SS), +7.1 ps (FF) (release-4); +18.4 ps, +7.4 ps (release-5); with 10 ps hold uncertainty | release-4, release-5 |
 | top clock transition, TT | at most 60 ps | worst 31.5 ps | worst 29.5 ps | release-3, release-2-eco10 |
-| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | worst data net 129.2 ps at SS (`u_stream_out/net6173`), none over 130; 120.5 ps at FF. Earlier runs of the same stage missed it (136.0 ps, release-2-eco-slew); the split of wire-bound nets after the release gives 124.8 ps on that top by the flow's extraction (eco3-top) | release-4, `make check-data-slew` |
+| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | release-4: worst data net 129.2 ps at SS (`u_stream_out/net6173`), none over 130; 120.5 ps at FF. **Release-5, with the split: 142.6 ps at SS on `u_link_rx/_061_`, one net over 130**; 86.4 ps at FF. Earlier runs missed it too (136.0 ps, release-2-eco-slew) | release-4, release-5, `make check-data-slew` |
 | top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-3, [runs/top_ir.rst](runs/top_ir.rst) |
 | top DRC, LVS, routing | clean | clean | clean | release-3, release-2-eco10 |
 | top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-3 |
-| top ECO size | at most 3% added, 2% moved, no flop | | 786 added (2.42%), 65 moved (0.20%), 0 flops | release-4, `make check-eco-size` |
-| flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF: setup +17.8 ps (SS), hold +1.3 ps (FF); the fault runs fail as they must | pass in both modes at SS and FF with 10 ps hold uncertainty: setup +23.4 ps (SS), hold +1.1 ps (FF), run by hand on release-4's build after the run ([runs/flat_timing.rst](runs/flat_timing.rst), section Second stepping) | release-3, `make flat-timing`; `make flat-timing-eco` |
-| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-3, `make check-ir-total` |
-| SLVT share | at most 35% of cells | 0.45% (tile), 0.90% (top) | | release-3, `make check-slvt` |
-| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 5.23% (top) | 4.35% (tile), 6.25% (top) | release-4, `make check-hold-share` |
+| top ECO size | at most 3% added, 2% moved, no flop | | 786 added (2.42%), 65 moved (0.20%), 0 flops (release-4); 800 added (2.45%), 85 moved (0.26%), 0 flops (release-5) | release-4, release-5, `make check-eco-size` |
+| flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF in release-5's own run: setup +1.0 ps (SS), hold +1.4 ps (FF); the fault runs fail as they must | pass in both modes at SS and FF with 10 ps hold uncertainty: setup +1.8 ps (SS), hold +0.9 ps (FF) on release-5's build, by hand after the run ([runs/flat_timing.rst](runs/flat_timing.rst), section Second stepping) | release-5, `make flat-timing`; `make flat-timing-eco` |
+| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-3, release-5, `make check-ir-total` |
+| SLVT share | at most 35% of cells | 0.45% (tile), 0.97% (top) | | release-5, `make check-slvt` |
+| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 5.36% (top) | 4.35% (tile), 6.28% (top) | release-5, `make check-hold-share` |
 | cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 156,777 placed (4 x 31,054 in the tiles, 32,561 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | | release-3 |
-| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-3 in its run; release-4 by hand after its run, where the in-run check clashed with its fault run, `make reset-x reset-x-fault` |
-| `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.21 ns at SS (arrival 3.05 ns at the farthest enable), 18,744 of 18,744 enables reached; the fault runs fail as they must | setup +7.19 ns at SS, all enables reached | release-4 by hand after the run, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
+| no control output unknown after reset | four-state simulation | pass in the run; fails without reset, as it must | same RTL | release-5, `make reset-x reset-x-fault` |
+| `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.20 ns at SS (arrival about 3.05 ns at the farthest enable), 18,744 of 18,744 enables reached; the fault runs fail as they must | setup +7.20 ns at SS, all enables reached | release-4 and release-5 by hand after the runs, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
 | scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | release-3, `make scan-shift scan-shift-fault` on both final netlists |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-4: SIGNOFF PASS for both steppings at both levels and hand-off views; every own script passes except the reset check's in-run clash (passes by hand) ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-4 |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-4 (`fcae8dc`): SIGNOFF PASS for both steppings at both levels and hand-off views; every own script passes except the reset check's in-run clash (passes by hand). Release-5 (`2698ef7`): SIGNOFF PASS for three of the four configurations, FAIL for `fep_engine` (setup -3.4 ps); every own script passes in the run except the top's data-net transition in the second stepping (142.6 ps) ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-4, release-5 |
 
 ## What is closed and what is open
 
@@ -109,20 +122,30 @@ Closed:
 
 Open, listed in [signoff/pending](signoff/pending):
 
-- One `make signoff` in which every own script passes in the run itself:
-  in release-4 the four-state reset check and its fault run built the same
-  simulator side by side and the check failed on the half-written build;
-  it passes when run by hand in that build. Fixed after the release (the
-  two run in turn), not yet shown in a full run.
-
-After the release, the ECO stage puts the farther loads of data nets whose
-wire sets the transition behind a new buffer (commit `de736ba`): release-4's
-top met the 130 ps data-net bar by 0.8 ps, and earlier runs of the same
-stage missed it by up to 6 ps, because the ECO's new route lengthens the
-wire's part of long nets' transition. On release-2-eco-slew's top the split
-gives 124.8 ps at SS and on its tile 121.3 ps, by the flow's extraction
-only (runs eco3-top and eco3-tile, [runs/eco.rst](runs/eco.rst), section
-Third data-transition attempt); no sign-off run has judged it yet.
+- `fep_engine`, first stepping: setup at SS. Release-5 misses by 3.4 ps on
+  `pair_data[43]` into `u_link_rx/rx_data[43]` (1 of 8,181 endpoints), where
+  release-4 met the same kind of path at +13.4 ps. The pair link's inputs
+  sit in a narrow window: their flops take the clock 62 to 71 ps before the
+  register from which the port budgets count (which sits behind a clock
+  gate), and each input carries seven hold buffers, which the route repair
+  adds for its 10 ps hold target with the 25 ps flat lead; the new route
+  then took 20 ps of setup from the repair's estimate. The fix is at the
+  cause, in the top's tree (the link's flops and the tiles' registers at
+  the spine's arrival), and needs the top's flow from the tree on and a full
+  run; it is not made yet ([runs/make_signoff.rst](runs/make_signoff.rst),
+  section Run release-5).
+- `fep_engine`, second stepping: the 130 ps data-net bar. Release-5 misses
+  it on one net, 142.6 ps at SS on `u_link_rx/_061_` (a flop output in the
+  same link), which the ECO's log does not name among the nets it sized or
+  split, so its new route took it over. Release-4 met the bar by 0.8 ps
+  without the split. The split of wire-bound nets (commit `de736ba`) that
+  release-5 adds worked on the nets it took (96 at the top, 21 in the tile;
+  the tile's worst fell from 124.0 to 121.3 ps), but not on nets that the
+  new route alone lengthens.
+- One `make signoff` at one commit in which every level of both steppings
+  passes and every own script passes in the run: release-4 missed only the
+  reset check's in-run clash, which release-5 shows fixed; release-5 misses
+  the two items above.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
@@ -131,8 +154,11 @@ express without binding the frozen clock tree, so the project's own
 Weaknesses found and not fixed:
 
 - The top's tree reaches the tiles' registers 20 ps (FF) to 50 ps (SS)
-  before the spine's, where the architecture asks for one arrival. The
-  top's repair covers it for hold; the tree itself is not rebalanced.
+  before the spine's, where the architecture asks for one arrival, and the
+  pair link's flops 62 to 71 ps (SS) before the register from which the
+  port budgets count. The top's repair covers it for hold at a cost in
+  setup on the link's inputs (open item above); the tree itself is not
+  rebalanced.
 - The top's abstract shows its supplies only as small pins at the west
   edge, and the M9 straps as obstruction; the chip's bumps connect from the
   DEF or GDS (integration notes, section Power).
@@ -149,11 +175,15 @@ Weaknesses found and not fixed:
   ECO route holds about 20 GB beside two sign-off runs); in release-3 other
   runs beside it led to the ECO's out-of-memory kill.
 - The top's ECO with its 10 ps hold target stops short of it on a few
-  endpoints (`RSZ-0064`, 7.7 ps worst on its estimate in release-4; cause
-  not traced). Its setup slack at SS is +4.7 ps in release-4.
-- The top's worst data net in release-4 is 0.8 ps under the 130 ps bar,
-  and the top's placement does not repeat, so a rebuild of `fcae8dc` can
-  miss it; the split above is meant to close that gap.
+  endpoints (`RSZ-0064`: 7.7 ps worst on its estimate in release-4,
+  7.2 ps in release-5). In release-5 the repair stayed at 7.2 ps on the
+  pair link input `u_link_rx/rx_data[59]` for its last 470 iterations
+  while it added about 400 more hold buffers elsewhere (577 in all), which
+  points at the link's setup-hold window above; not traced further. Its
+  setup slack at SS is +4.7 ps in release-4 and +1.8 ps in release-5.
+- The new route after the route repair also moves setup against the
+  repair's estimate: 20 ps lost on `pair_data[43]` in release-5, against
+  the 10 ps setup margin.
 
 ## Using it
 
