@@ -26,7 +26,7 @@ four-state reset check, which failed in the run from a clash with its own
 fault run (both built the same simulator side by side) and passes when run
 by hand in the same build.
 
-**The top is not signed off at the current commits.** Run release-5, one
+**The top is not signed off with the current flow.** Run release-5, one
 `make signoff` in a clean clone at commit `2698ef7` (release-4's flow, plus
 the ECO's split of wire-bound data nets and the reset check run in turn)
 on 2026-12-25, gives SIGNOFF PASS for `fep_tile` in both steppings and for
@@ -37,7 +37,9 @@ stepping's top misses the 130 ps data-net bar on one net (142.6 ps at SS,
 `u_link_rx/_061_`). Both lie on the pair link's port registers, and
 release-4 met both with the same first-stepping flow: the top's placement
 does not repeat, and its margins there are a few ps (section What is
-closed and what is open). State by level and stepping:
+closed and what is open). The commits after `2698ef7` add the flat timing
+of the second stepping and of `scan_en` to the project's checks and change
+no stage of the build. State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
@@ -54,7 +56,8 @@ release-4 (commit `fcae8dc`, the release) and run release-5 (commit
 `2698ef7`, the current flow), each named in its row; every sign-off run of
 both passed the record check against runs/signoff.csv, whose tile rows are
 release-5's recording runs and whose top rows are release-1's. The top's
-placement does not repeat bit for bit between runs (the tile's does). All runs have the RTL of `1bf0e12`. The SRAMs have typical-only
+placement does not repeat bit for bit between runs (the tile's does). All
+runs have the RTL of `1bf0e12`. The SRAMs have typical-only
 Liberty with a 10% derate, so every timing figure through them is an
 estimate.
 
@@ -221,4 +224,8 @@ checkout at that commit, gave SIGNOFF PASS under the release bars
 `fep_engine-eco`, and `make handoff` built the views of both steppings
 ([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-4).
 Its one own-script failure, the reset check's clash with its fault run,
-is listed above with its fix.
+is fixed after it and passes in release-5's run. A rebuild of the release
+commit is not sure to sign off the top again: release-5, with the same
+first-stepping flow, missed the top's setup by 3.4 ps and its second
+stepping's data-net bar on one net (section What is closed and what is
+open).
