@@ -568,3 +568,79 @@ Both fixes are judged on the flow's extraction only. The top's ECO above
 read the tile ECO views of release-2-eco-slew, not those of eco3-tile.
 Sign-off of both levels with the split comes with the next full
 ``make signoff``.
+
+Release-5: both ECOs with the split, judged by sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run release-5 (``make signoff`` at ``2698ef7`` in a clean clone,
+runs/make_signoff.rst) ran both ECOs with the split of wire-bound data
+nets and judged them by sign-off and the project's own checks. Before is
+the first stepping of the same run (its sign-off, 5 ps hold uncertainty;
+its data nets by ``make check-data-slew`` on its sign-off export, by hand
+after the run), after is the second stepping's sign-off (10 ps hold
+uncertainty) and ``make eco-checks`` in the run.
+
+.. list-table:: Release-5 ECOs, before and after
+   :header-rows: 1
+
+   * - figure
+     - tile before
+     - tile after
+     - top before
+     - top after
+     - bar
+   * - setup, SS
+     - +60.8 ps
+     - +59.7 ps
+     - -3.4 ps
+     - +1.8 ps
+     - 0
+   * - hold, SS and FF
+     - +24.2 and +5.5 ps
+     - +19.2 and +4.3 ps
+     - +18.4 and +2.3 ps
+     - +18.4 and +7.4 ps
+     - 0
+   * - worst data net, SS
+     - 141.0 ps (5 over 130)
+     - 121.3 ps (0 over)
+     - 146.6 ps (24 over 130)
+     - 142.6 ps (1 over)
+     - 130 ps
+   * - worst data net, FF
+     - 
+     - 95.3 ps
+     - 
+     - 86.4 ps
+     - 130 ps
+   * - cells added
+     - 
+     - 140 (0.45%)
+     - 
+     - 800 (2.45%)
+     - 3%
+   * - cells moved
+     - 
+     - 49 (0.16%)
+     - 
+     - 85 (0.26%)
+     - 2%
+   * - hold buffers
+     - 4.21%
+     - 4.35%
+     - 5.36%
+     - 6.28%
+     - 8%
+
+The tile repeats run eco3-tile exactly (21 splits, 27 buffers from
+``repair_design``, 92 hold buffers) and signs off. The top's ECO started at
+setup -3.2 ps and hold -2.7 ps on the flow's extraction, split 96 nets,
+inserted 87 buffers in 46 nets and 577 hold buffers (``RSZ-0064``, stuck
+at 7.2 ps on ``u_link_rx/rx_data[59]``), and routed clean. It fixed the
+first stepping's setup miss, but one data net that it did not touch,
+``u_link_rx/_061_``, came out of its new route at 142.6 ps
+(runs/make_signoff.rst, section The top's second stepping misses). All 24
+nets over 130 ps before came out under the bar; the one net over it after
+lay under the stage's own bar of 117 ps before (the stage reports every
+net over it that it sizes or leaves to ``repair_design``, and does not name
+this one).
