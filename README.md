@@ -211,6 +211,9 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 | `make engine-repair-check` | the flow's own timing of the repaired top, to compare with sign-off |
 | `make size-table` | the size tables of the specification from the netlists |
 | `make checks scan-shift` | the project's own checks on the final databases and netlists |
+| `make flat-timing flat-timing-eco` | both levels timed flat in both modes at SS and FF, first and second stepping |
+| `make flat-timing-scan-en flat-timing-scan-en-eco` | the paths from `scan_en`, timed flat by the scan test protocol |
+| `make project-checks` | every own check and its fault run on a finished build, as `make signoff` runs them |
 
 Each flow stage keeps a hash of its inputs beside its database and is redone
 only when that hash changes. `build/` may be a link to a cache folder, and
