@@ -113,15 +113,18 @@ Closed:
   views of both, and every own script passing (scan shift, flat timing in
   both modes at SS and FF, SLVT, outline and channels, clock tree, hold
   buffers, total IR drop, ECO size and data-net transition) except the
-  reset check's in-run clash below.
+  reset check's in-run clash with its fault run, since fixed: the check
+  passes in release-5's run. Release-5 did not repeat the top's passes
+  (open items below).
 - The top's last fixes as an ECO stage on its routed database, which the
   second stepping reuses.
 - The scan test protocol, applied and asserted in the scan shift simulation.
 - The project's own scripts: scan shift simulation, four-state reset check,
-  flat timing of both steppings, flat timing of `scan_en` by the scan test
-  protocol (which neither mode's constraints time), SLVT share, outline and channels, clock tree, hold-buffer
-  share, total IR drop, and the second stepping's size and transition
-  checks, each with a fault run that must fail.
+  flat timing of both steppings, flat timing of `scan_en` by the scan
+  test protocol (which neither mode's constraints time), SLVT share,
+  outline and channels, clock tree, hold-buffer share, total IR drop, and
+  the second stepping's size and transition checks, each with a fault run
+  that must fail.
 
 Open, listed in [signoff/pending](signoff/pending):
 
