@@ -163,6 +163,96 @@ proc pin_slew {pin} {
   return $worst
 }
 
+# DRIVER-BOUND NETS
+# Where the driver, not the wire, sets a net's transition, the transition
+# follows the net's capacitance, and the new route of every signal net moves
+# that too. In run release-5, u_link_rx/_061_ (the QN of an SDFHx1, 44 um to
+# two loads) had 114.7 ps at SS on the first stepping's extraction, under the
+# bar less the 10% margin; the ECO changed no cell on it, and after the new
+# route its wire had 9.4 fF instead of 7.2 fF and the net 142.6 ps, 1.24
+# times as much. So a net over the bar less a margin of its own, and whose
+# worst load sees less than wire_min more than the driver, has its driver
+# sized to the next drive strength of the same cell: same function, same
+# threshold voltage. A size is barred by the don't-use list only through a
+# pattern that the cell itself does not match, so that a scan flop (barred
+# from synthesis as a family) may take its next size. Returns the number of
+# cells sized.
+proc drive_strength {token} {
+  if {![regexp {^x(p?)([0-9]+)(?:p([0-9]+))?(f?)$} $token -> fraction whole part fast]} {
+    return ""
+  }
+  set value [expr {$fraction eq "p" ? double("0.$whole") : $whole + ($part eq "" ? 0.0 : double("0.$part"))}]
+  return [expr {$value + ($fast eq "f" ? 0.001 : 0.0)}]
+}
+
+proc next_drive {master} {
+  if {![regexp {^([A-Z0-9]+?)(xp?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_[RLS]+)$} $master -> stem token flavour]} {
+    return ""
+  }
+  set own [drive_strength $token]
+  set barred {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {![string match $pattern $master]} {
+      lappend barred $pattern
+    }
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}x*_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${stem}(xp?\[0-9\]+(?:p\[0-9\]+)?f?)_$flavour\$" $name -> other]} {
+      continue
+    }
+    set strength [drive_strength $other]
+    if {$strength eq "" || $strength <= $own || ($best ne "" && $strength >= $best_strength)} {
+      continue
+    }
+    set ok 1
+    foreach pattern $barred {
+      if {[string match $pattern $name]} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      set best $name
+      set best_strength $strength
+    }
+  }
+  return $best
+}
+
+proc size_up_driver_bound {limit wire_min} {
+  set sized 0
+  set done {}
+  foreach miss [slew_misses $limit] {
+    lassign $miss net worst
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set db_inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $done [get_full_name $cell]] || $db_inst eq "NULL" || [$db_inst isDoNotTouch]} {
+      continue
+    }
+    dict set done [get_full_name $cell] 1
+    set driver_slew [pin_slew $driver]
+    if {$worst - $driver_slew >= $wire_min} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set next [next_drive $master]
+    if {$next eq ""} {
+      utl::report [format "%s: %.1f ps, driver %s has no larger size" [get_full_name $net] $worst $master]
+      continue
+    }
+    replace_cell $cell $next
+    utl::report [format "%s: %.1f ps (driver %.1f ps), %s sized from %s to %s" [get_full_name $net] $worst \
+      $driver_slew [get_full_name $cell] $master $next]
+    incr sized
+  }
+  return $sized
+}
+
 # LOADS SPLIT BEHIND A BUFFER
 # On long nets with many loads the wire, not the driver, sets the worst
 # transition, and the new route moves that part most. In run
@@ -285,6 +375,11 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
     }
     read_parasitics $spef
   }
+  if {[env_var_exists_and_non_empty FEP_ECO_DRIVER_MARGIN]} {
+    set driver_limit [expr {$::env(FEP_ECO_DATA_SLEW) * (1 - $::env(FEP_ECO_DRIVER_MARGIN) / 100.0)}]
+    set sized [size_up_driver_bound $driver_limit $::env(FEP_ECO_WIRE_MIN)]
+    utl::report [format "extracted transition: %d drivers of driver-bound nets over %.0f ps sized" $sized $driver_limit]
+  }
   split_wire_nets $slew_limit $::env(FEP_ECO_WIRE_FACTOR) $::env(FEP_ECO_WIRE_MIN)
 }
 repair_design -slew_margin $::env(FEP_ECO_SLEW_MARGIN) -cap_margin $::env(FEP_ECO_SLEW_MARGIN) -verbose
@@ -319,8 +414,60 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
   }
   set_propagated_clock [all_clocks]
 }
+# PORT WINDOWS
+# Inputs whose paths sit in a narrow window between hold at FF and setup at
+# SS are repaired for hold first, alone, with a setup margin of their own;
+# then their nets are held while the rest of the design is repaired with the
+# usual margins, and let go again. The new route of every signal net makes
+# such paths slower than the repair's estimate of the nets that it changes:
+# in run release-5 the 80 pair link inputs of the top gained 7 to 27 ps of
+# hold at FF and lost 6 to 50 ps of setup at SS in the route repair, and
+# pair_data[43] came out at -3.4 ps at sign-off where the repair had
+# estimated it at +16.8 ps. The window is wide enough for the hold target
+# and a setup margin of the repair's 10 ps plus that 20 ps loss
+# (runs/make_signoff.rst, section Run release-5).
+proc window_nets {patterns} {
+  set nets {}
+  set names {}
+  set queue [get_nets -of_objects [get_ports $patterns]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set name [get_full_name $net]
+    if {[dict exists $names $name]} {
+      continue
+    }
+    dict set names $name 1
+    lappend nets $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          lappend queue {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set held_window_nets {}
+if {[env_var_exists_and_non_empty FEP_ECO_WINDOW_PORTS]} {
+  repair_timing -hold -setup_margin $::env(FEP_ECO_WINDOW_SETUP_MARGIN) -hold_margin $::env(FEP_ECO_HOLD_MARGIN) -verbose
+  set held_window_nets [window_nets $::env(FEP_ECO_WINDOW_PORTS)]
+  if {[llength $held_window_nets] == 0} {
+    error "ECO: no net behind the window ports $::env(FEP_ECO_WINDOW_PORTS)"
+  }
+  set_dont_touch $held_window_nets
+  report_state [format "window ports repaired for hold with a %s ps setup margin, %d nets held" \
+    $::env(FEP_ECO_WINDOW_SETUP_MARGIN) [llength $held_window_nets]]
+}
+
 repair_timing -setup -hold -setup_margin $::env(FEP_ECO_SETUP_MARGIN) -hold_margin $::env(FEP_ECO_HOLD_MARGIN) \
   -sequence "sizeup,swap,buffer" -skip_gate_cloning -verbose
+if {[llength $held_window_nets]} {
+  unset_dont_touch $held_window_nets
+}
 
 report_state "repaired, on estimated wires for the changed nets"
 

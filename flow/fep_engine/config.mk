@@ -129,3 +129,20 @@ export FEP_ECO_SLEW_MARGIN  = 10
 # (flow/common/eco.tcl, split_wire_nets).
 export FEP_ECO_WIRE_FACTOR  = 2
 export FEP_ECO_WIRE_MIN     = 15
+# A data net whose driver sets its transition and which is over the bar less
+# 20% has its driver take the next size: the new route took such a net of
+# the top (u_link_rx/_061_) from 114.7 to 142.6 ps, 1.24 times, and 130 ps
+# divided by 1.24 is 104.8 ps, the bar less 19.4% (flow/common/eco.tcl,
+# DRIVER-BOUND NETS).
+export FEP_ECO_DRIVER_MARGIN = 20
+# The pair link's inputs lie in a window: the port budget's -min, less the
+# flat lead, sets their hold at FF and its -max their setup at SS, and both
+# count from a register whose clock path shares only the clock port's
+# buffers with the link's flops, so the 5% derates take about 50 ps at SS
+# and 30 ps at FF from the window. In run release-5 the route repair raised
+# their hold at FF from 19.5 ps and more to 37 ps and more, and the new route
+# took their setup at SS 6 to 20 ps below the repair's estimate, to -3.4 ps
+# at sign-off. Their hold is repaired first with a setup margin of the 10 ps
+# plus that 20 ps (flow/common/eco.tcl, PORT WINDOWS).
+export FEP_ECO_WINDOW_PORTS         = pair_valid pair_data*
+export FEP_ECO_WINDOW_SETUP_MARGIN  = 30
