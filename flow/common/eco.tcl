@@ -429,7 +429,11 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
 proc window_nets {patterns} {
   set nets {}
   set names {}
-  set queue [get_nets -of_objects [get_ports $patterns]]
+  set queue {}
+  foreach port [get_ports $patterns] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    lappend queue {*}[get_nets -quiet [$net getName]]
+  }
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
