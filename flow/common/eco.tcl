@@ -425,7 +425,10 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
 # pair_data[43] came out at -3.4 ps at sign-off where the repair had
 # estimated it at +16.8 ps. The window is wide enough for the hold target
 # and a setup margin of the repair's 10 ps plus that 20 ps loss
-# (runs/make_signoff.rst, section Run release-5).
+# (runs/make_signoff.rst, section Run release-5). The held nets are those
+# from the ports through any logic up to the first register or block, so
+# that a gate on the way (the synchronous reset's gate ahead of rx_valid)
+# takes no hold buffer at the usual margin either.
 proc window_nets {patterns} {
   set nets {}
   set names {}
@@ -445,10 +448,12 @@ proc window_nets {patterns} {
     lappend nets $net
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
-      if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
-        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-          lappend queue {*}[get_nets -quiet -of_objects $output]
-        }
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        lappend queue {*}[get_nets -quiet -of_objects $output]
       }
     }
   }
