@@ -2,7 +2,9 @@
 # flow/common/eco.tcl reads a routed database, repairs it against the given
 # constraints and routes the changed nets again. It writes 6_1_fill.odb of a
 # flow variant of its own, whose final report and GDS are the flow's.
-ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_extract.tcl
+# The stages' settings in this file (the clock-pin bar, the variants' extra
+# arguments) are inputs too, so the file is hashed with the scripts.
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_extract.tcl flow/eco.mk
 
 # Arguments: level, ORFS call, variant results, variant logs, config, start
 # database folder, constraints, further inputs.

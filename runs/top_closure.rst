@@ -254,3 +254,97 @@ SS and FF, with hold +1.4 ps at FF and setup +17.2 ps at SS.
 
 Attempt 3 closes the first stepping's hold miss at the top. The hold target
 of 10 ps over the estimate leaves about 5 ps at FF after the new route.
+
+The pair link's input window (run window-1)
+-------------------------------------------
+
+Run release-5 (runs/make_signoff.rst) failed the top's first stepping on
+one setup path::
+
+    fail setup/func/SS: -0.003397 ns (at least 0), pair_data[43] to u_link_rx/rx_data[43]$_DFF_P_/D; 1 of 8181 endpoints miss, by 0.003397 ns in all
+
+Cause
+~~~~~
+
+The inputs ``pair_valid`` and ``pair_data`` count from the register nearest
+the mean clock arrival of the top's registers (the port budgets of the
+functional constraints: at most 764.4 ps, at least 0), and are captured in
+``u_link_rx``. Sign-off's path reports and a session of the flow's own on
+release-5's repaired top give, for ``pair_data[43]``:
+
+.. list-table:: The worst pair link input of release-5, both corners
+   :header-rows: 1
+
+   * - figure
+     - setup, SS
+     - hold, FF
+   * - register the budget counts from
+     - ``u_frames/g_bank[2].read_data[14]``, behind a frame bank's clock gate
+     - ``u_sweep/u_reduce/u_scale_up/running_sum[35]``, behind a clock gate
+   * - its clock arrival (late for setup, early for hold)
+     - 563.3 ps
+     - 292.9 ps
+   * - clock arrival at ``u_link_rx/rx_data[43]`` (early for setup, late for hold)
+     - 492.5 ps
+     - 347.3 ps
+   * - clock paths in common
+     - the clock port and two wire buffers; no pessimism removed (0.0 ps)
+     - the same
+   * - cells on the data path
+     - input buffer and seven hold buffers, 291 ps
+     - the same, 117 ps
+   * - slack, sign-off
+     - -3.4 ps
+     - +58.1 ps
+   * - slack, the flow's own timing of the same database
+     - -3.2 ps
+     - +58.0 ps
+
+Both clock paths run about 500 ps at SS (300 ps at FF) through separate
+delay chains of the tree, which balance the spine's registers against the
+tiles' insertion, and share only the clock port's buffers. The 5% early and
+late derates therefore take about 50 ps from the window at SS and 30 ps at
+FF. With a BUFx2 hold buffer costing 1.9 ps at SS for each ps at FF, the
+window of each input, setup at SS plus 1.9 times its hold at FF over the
+22 ps that flat timing needs, was 59 to 65 ps at every stage measured (after
+the tree on the placement's estimate, at the start of the route repair and
+after it). The question is where in it the repair puts each input.
+
+.. list-table:: The 80 pair link inputs in release-5, the flow's timing
+   :header-rows: 1
+
+   * - stage
+     - least hold at FF
+     - least setup at SS
+   * - routed, before the route repair
+     - +19.5 ps
+     - +44.1 ps
+   * - after the route repair and its new route
+     - +37.2 ps
+     - -3.2 ps
+
+The route repair's hold target was 35 ps on these inputs (10 ps of margin
+over the clk inputs taken 25 ps early, the flat lead), its setup margin
+10 ps. A BUFx2 gives about 14 ps at FF, so many inputs took two buffers;
+and the new route of every signal net then gave them 7 to 27 ps more hold
+and 6 to 50 ps less setup than the repair had estimated, the most on the
+nets it had changed: ``pair_data[43]`` went from +32.1 and +46.3 ps to
++58.0 and -3.2 ps with one buffer. The flow's timing matches sign-off's on
+the routed database (within 0.3 ps above), so the gap lies in the repair's
+estimate of the changed nets and the new route, not in the extraction.
+
+Fix
+~~~
+
+The stage (``flow/common/eco.tcl``, PORT WINDOWS) repairs hold first with a
+setup margin of 30 ps, the 10 ps margin plus the 20 ps lost on
+``pair_data[43]``; then it holds every net from ``pair_valid`` and
+``pair_data`` up to the first register and repairs the rest of the design
+with the usual margins. The top's configuration names the ports
+(``FEP_ECO_WINDOW_PORTS``), so the tile's stages are unchanged, and the
+second stepping's ECO of the top does the same.
+
+The hold target is no longer reached on every input: the repair's estimate
+left 71 endpoints under 10 ps in run window-1, the worst at -1.7 ps with the
+flat lead (+23.3 ps without it). Flat timing, which needs about 22 ps there,
+and the new route's gain in hold cover that.

@@ -121,6 +121,16 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/fep_ti
 # the first stepping of release-2).
 export FEP_ECO_SETUP_MARGIN = 10
 export FEP_ECO_HOLD_MARGIN  = 10
+# The route repair (flow variant repair) takes 15 ps. With 10 ps, the worst
+# hold at FF after its new route was +2.3 ps in run release-5 and -0.5 ps in
+# run window-1, on the same endpoints (u_link_rx/word_valid SI, behind the
+# repair's own clock-pin buffer, and u_queue/g_entry[2].data[28] D), in line
+# with the worst loss of 10.2 ps above; 15 ps leaves 5 ps over it. The pair
+# link's inputs, which have no setup to give, are repaired apart (below).
+# The second stepping's ECO keeps 10 ps over its 10 ps hold uncertainty.
+ifeq ($(FLOW_VARIANT),repair)
+export FEP_ECO_HOLD_MARGIN  = 15
+endif
 export FEP_ECO_SLEW_MARGIN  = 10
 # A data net whose wire's part of the transition is 15 ps or more, and whose
 # driver transition plus twice that part exceeds the bar less the margin,
