@@ -348,3 +348,66 @@ The hold target is no longer reached on every input: the repair's estimate
 left 71 endpoints under 10 ps in run window-1, the worst at -1.7 ps with the
 flat lead (+23.3 ps without it). Flat timing, which needs about 22 ps there,
 and the new route's gain in hold cover that.
+
+Run window-1
+~~~~~~~~~~~~
+
+Run window-1 is the route repair at commit ``8efe098`` on release-5's build
+(a copy of its folder; every stage up to the routed top unchanged by hash),
+followed by the top's sign-off without the release bars. The repair took
+2,199 s; its lines::
+
+    ECO start: setup 27.9 ps, hold -18.4 ps
+    [INFO RSZ-0032] Inserted 146 hold buffers.
+    ECO window ports repaired for hold with a 30 ps setup margin, 663 nets held: setup 27.9 ps, hold -1.7 ps
+    [INFO RSZ-0046] Found 71 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    176 cells changed (0 moved without a new master), 351 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table:: Route repair of release-5's top, before and after the fix
+   :header-rows: 1
+
+   * - figure
+     - release-5
+     - window-1
+   * - hold buffers inserted
+     - 221
+     - 147
+   * - pair link inputs, least setup at SS (flow's timing)
+     - -3.2 ps
+     - +5.7 ps (``pair_valid``), +17.7 ps (``pair_data``)
+   * - pair link inputs, least hold at FF (flow's timing)
+     - +37.2 ps
+     - +36.8 ps
+   * - sign-off setup, func, SS
+     - -3.4 ps (``pair_data[43]``)
+     - +7.8 ps (``pair_valid`` to ``u_link_rx/rx_valid``)
+   * - sign-off hold, func, FF
+     - +2.3 ps (``u_queue/g_entry[2].data[28]``)
+     - -0.5 ps (``u_link_rx/word_valid`` SI)
+   * - placed cells, cell area
+     - 32,598, 4,453.3 um2
+     - 32,552, 4,450 um2
+
+Sign-off's own line::
+
+    fail hold/func/FF: -0.000478 ns (at least 0), u_link_rx/word_data[2]$_DFF_P_/QN to u_link_rx/word_valid$_SDFF_PN0_/SI; 1 of 8132 endpoints miss, by 0.000478 ns in all
+
+Every other check of the top's sign-off passed (29). The setup miss is gone:
+the ``pair_data`` inputs keep 17.7 ps or more. Two weaknesses remain. The
+path into ``rx_valid`` goes through the gate of its synchronous reset, where
+the walk from the ports stopped at 8efe098 (it followed buffers only), so
+the second pass gave that gate's net hold buffers at the usual 10 ps margin
+and left the path at +7.8 ps; commit ``4203547`` holds every net up to the
+first register. And hold at FF missed by 0.5 ps on ``word_valid``, whose
+clock pin the route repair buffers (62.1 ps at SS on a trunk net of the
+register tree, in both release-5 and window-1): the 10 ps hold target of the
+repair came out at +2.5 ps there in release-5 and -0.5 ps here, and
+``u_queue/g_entry[2].data[28]`` at +2.3 and +3.3 ps, in line with the worst
+loss of 10.2 ps measured on release-1 (section Clock pins far from their
+driver). It is the second run in which a flop behind the repair's own
+clock-pin buffer misses hold at FF; release-1's miss of 0.4 ps was the
+first.
+Commit ``12d1053`` gives the route repair a 15 ps hold target; the pair link
+inputs, which would pay for it in setup, are repaired apart.
