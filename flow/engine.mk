@@ -48,7 +48,13 @@ $(TILE_VIEW_FILES) &: $(TILE_VIEW_DB) constraints/fep_tile_func.sdc flow/common/
 
 # SYNTHESIS
 # As for the tile, the elaborated RTL stands for the source files.
+# One call at a time, as for the tile (flow/flow.mk, tile-synth).
 engine-synth: $(TILE_VIEW_FILES)
+	@mkdir -p $(ENGINE_WORK)
+	@flock $(ENGINE_WORK)/synth.lock $(MAKE) --no-print-directory engine-synth-locked
+
+.PHONY: engine-synth-locked
+engine-synth-locked:
 	@$(ENGINE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' do-yosys-canonicalize >/dev/null
 	$(call engine_stage,1_synth,$(ENGINE_RESULTS)/1_1_yosys_canonicalize.rtlil constraints/fep_engine_func.sdc \
 	  flow/fep_engine/synth.tcl flow/common/checks.tcl $(TILE_VIEW_FILES),do-yosys do-1_synth,FLOORPLAN,$(TILE_SYNTH_DONT_USE))

@@ -52,7 +52,17 @@ tile_stage = $(call flow_stage,fep_tile,$(TILE_RESULTS),$(TILE_LOGS),$(TILE_CONF
 
 # The elaborated RTL stands for the source files, so that edits to modules
 # outside the tile leave its synthesis alone.
+# The canonical RTL is written again on every call, and make signoff's steps
+# enter a level's chain side by side: in run release-6 two of them rewrote
+# the top's at once, one hashed a half-written file, and synthesis ran again
+# under the other's feet. A lock on the level's work folder makes the calls
+# take turns.
 tile-synth:
+	@mkdir -p $(TILE_WORK)
+	@flock $(TILE_WORK)/synth.lock $(MAKE) --no-print-directory tile-synth-locked
+
+.PHONY: tile-synth-locked
+tile-synth-locked:
 	@$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' do-yosys-canonicalize >/dev/null
 	$(call tile_stage,1_synth,$(TILE_COMMON) $(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil flow/fep_tile/synth.tcl,do-yosys do-1_synth,FLOORPLAN,$(TILE_SYNTH_DONT_USE))
 
