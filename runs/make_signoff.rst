@@ -545,3 +545,77 @@ the run, the reset check included, but the top's first stepping misses
 setup by 3.4 ps and its second stepping misses the data-net bar on one
 net. Release 1.0 stays at release-4's commit ``fcae8dc``. The routed top
 picture of the README stays release-4's.
+
+Run release-6
+-------------
+
+Run release-6 is ``make signoff`` in a sixth clean clone with an empty
+build folder, at commit ``4203547``, started on 2026-12-25 at 09:37 with the
+threads pinned as before. That commit adds to release-5's flow the repair of
+the pair link's inputs apart from the rest (runs/top_closure.rst, section
+The pair link's input window) and, in the second stepping's ECO, the sizing
+of the drivers of driver-bound data nets (runs/eco.rst). Beside it ran the
+dev runs window-1 and window-2 on copies of release-5's build, at the
+lowest priority and first in line for the kernel's out-of-memory kill,
+which took three of their stages (two route repairs and one ECO) and none
+of the run's.
+
+.. list-table:: Steps of run release-6, from ``build/signoff-times.txt``
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping
+     - 3,175 s
+     - clean route
+   * - ``fep_tile`` sign-off, release bars
+     - 3,109 s
+     - SIGNOFF PASS, 29 checks: setup +60.8 ps (SS), hold +5.5 ps (FF),
+       31,054 cells, as in release-4 and release-5
+   * - ``fep_tile`` ECO and its views
+     - 2,598 s
+     - clean route; as in release-5 (92 hold buffers)
+   * - ``fep_engine`` to GDS and its route repair
+     - 7,726 s
+     - clean route; repair start setup +33.9 ps, hold -12.3 ps; no clock pin
+       buffered; 256 hold buffers with the pair link's 629 nets repaired
+       apart, none after; on its estimate setup +31.1 ps, hold +9.2 ps
+   * - ``fep_engine`` sign-off, release bars
+     - 69 s
+     - stopped in the chain's check of the top's synthesis (below)
+   * - ``fep_engine`` ECO, ``fep_tile-eco`` sign-off
+     - 
+     - stopped by hand at 12:42: the ECO's step had started the top again
+       from synthesis, and the run could no longer end before the session's
+       landing
+
+The race
+~~~~~~~~
+
+Once the route repair had ended, the top's sign-off step and its ECO step
+started side by side, and each entered the top's chain of stages, whose
+synthesis stage writes the canonical RTL afresh on every call before it
+compares the hash of its inputs. Both wrote it at once; one of them hashed
+the file half written, found the inputs changed and ran synthesis again,
+and the other then failed on the synthesis log that the first had moved::
+
+    mv: cannot stat 'build/fep_engine/logs/asap7/fep_engine/base/1_synth.tmp.log': No such file or directory
+    make[4]: *** [/opt/orfs/flow/Makefile:406: do-1_synth] Error 1
+    signoff-engine: 69 s, exit 2
+
+The ECO's step went on to floorplan and place the top again over the
+first-stepping databases below the route repair. The synthesized netlist
+that it wrote is byte for byte the one of release-5 (the same inputs), and
+the route repair's own folder was not yet touched when the run was stopped,
+so the repaired top of this run stands. The same side-by-side entry
+existed in every earlier run and met no clash there. Commit ``bba7e4b``
+makes each level's synthesis take a lock on its work folder; two calls side
+by side then both report the inputs unchanged.
+
+Sign-off of the repaired top by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fep_engine.toml -j 5 --release -v``, the step's own
+command, run by hand in the same clone at 12:43 on the route repair's
+database of this run, reading the tile's sign-off of this run.
