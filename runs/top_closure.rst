@@ -411,3 +411,26 @@ clock-pin buffer misses hold at FF; release-1's miss of 0.4 ps was the
 first.
 Commit ``12d1053`` gives the route repair a 15 ps hold target; the pair link
 inputs, which would pay for it in setup, are repaired apart.
+
+Run window-2, the route repair at ``12d1053`` with the 15 ps hold target on
+a second copy of release-5's build, was taken twice by the kernel's
+out-of-memory kill beside run release-6 and has no result: the 15 ps target
+is not yet judged by a run.
+
+Release-6
+~~~~~~~~~
+
+Run release-6 (``make signoff`` at ``4203547`` in a clean clone,
+runs/make_signoff.rst) built the top afresh with the fix. Its route repair
+buffered no clock pin this time, repaired the pair link's inputs in the
+first pass (256 hold buffers, 629 nets held) and left nothing under the
+target but three of them at +9.2 ps on its estimate. Sign-off's slack check
+on that database::
+
+    pass setup/func/SS: 0.027988 ns (at least 0), pair_data[38] to u_link_rx/rx_data[38]$_DFF_P_/D
+    pass hold/func/SS: 0.020128 ns (at least 0), u_sweep/entry3_valid$_SDFFE_PN0P_/QN to u_dispatch/stage1_replica[1]$_DFF_P_/SI
+    pass hold/func/FF: 0.00814 ns (at least 0), u_stream_out/g_entry[1].data[24]$_DFF_P_/QN to u_stream_out/g_entry[0].data[24]$_DFF_P_/SI
+
+The pair link inputs still set the top's worst setup, now at +28.0 ps
+against -3.4 ps in release-5 and +13.4 ps in release-4, and hold at FF is
++8.1 ps against +2.3 and +4.1 ps.
