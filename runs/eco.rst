@@ -644,3 +644,51 @@ nets over 130 ps before came out under the bar; the one net over it after
 lay under the stage's own bar of 117 ps before (the stage reports every
 net over it that it sizes or leaves to ``repair_design``, and does not name
 this one).
+
+Driver-bound nets
+~~~~~~~~~~~~~~~~~
+
+Release-5's one net over the bar, ``u_link_rx/_061_``, is the QN of an
+SDFHx1 with 44 um of wire to two loads. Timed by sign-off's SS export of
+each stepping, by hand after the run:
+
+.. list-table:: ``u_link_rx/_061_`` in release-5
+   :header-rows: 1
+
+   * - figure
+     - first stepping
+     - after the ECO
+   * - wire capacitance
+     - 7.2 fF
+     - 9.4 fF
+   * - transition at the driver
+     - 113.9 ps
+     - 141.5 ps
+   * - transition at the worst load
+     - 114.7 ps
+     - 142.6 ps
+
+The wire adds under 1 ps between the driver and its loads: the driver sets
+the transition, which follows the net's capacitance, and the new route of
+every signal net added 31% to it. The split of wire-bound nets does not
+take such a net, and the sizing rounds take only buffers over the bar less
+10% (117 ps). The stage now sizes the driver of every data net over the bar
+less ``FEP_ECO_DRIVER_MARGIN`` (20% at the top, 104 ps: 130 ps divided by
+the 1.24 seen) whose worst load sees less than 15 ps more than its driver,
+to the next drive strength of the same cell (``flow/common/eco.tcl``,
+DRIVER-BOUND NETS). The tile keeps its settings.
+
+On release-5's repaired top, a session of the flow's own with the
+procedure alone sized 271 drivers: 65 BUFx2 to BUFx3, 45 SDFHx1 to SDFHx2
+(``u_link_rx/word_data[24]`` among them), 43 INVx1 to INVx2, 37 BUFx5 to
+BUFx6f, 29 BUFx3 to BUFx4 and 52 others; it named 14 drivers that have no
+larger size (OA21x2, AO221x2, AND5x2 and OAI21x1). In window-1's ECO, on
+window-1's repaired top, the stage sized 257::
+
+    extracted transition: 257 drivers of driver-bound nets over 104 ps sized
+
+and went on to 500 hold buffers and 1,155 changed cells; the kernel's
+out-of-memory kill took it during its new route, beside run release-6, and
+release-6 was ended before its own ECO. So the rule has no judged result
+yet: whether it holds the top under 130 ps, and what it costs in moved
+cells against the 2% limit, are open.

@@ -26,25 +26,25 @@ four-state reset check, which failed in the run from a clash with its own
 fault run (both built the same simulator side by side) and passes when run
 by hand in the same build.
 
-**The top is not signed off with the current flow.** Run release-5, one
-`make signoff` in a clean clone at commit `2698ef7` (release-4's flow, plus
-the ECO's split of wire-bound data nets and the reset check run in turn)
-on 2026-12-25, gives SIGNOFF PASS for `fep_tile` in both steppings and for
-`fep_engine-eco`, and every own script passes in the run, the reset check
-included, but two: `fep_engine`'s first stepping fails sign-off on setup at
-SS by 3.4 ps on one pair link input (`pair_data[43]`), and the second
-stepping's top misses the 130 ps data-net bar on one net (142.6 ps at SS,
-`u_link_rx/_061_`). Both lie on the pair link's port registers, and
-release-4 met both with the same first-stepping flow: the top's placement
-does not repeat, and its margins there are a few ps (section What is
-closed and what is open). The commits after `2698ef7` add the flat timing
-of the second stepping and of `scan_en` to the project's checks and change
-no stage of the build. State by level and stepping:
+**The current flow has not yet signed off both levels in one run.** Run
+release-5 (commit `2698ef7`, 2026-12-25) failed the top's first stepping on
+setup at SS by 3.4 ps on a pair link input (`pair_data[43]`) and the second
+stepping's top on the 130 ps data-net bar (142.6 ps on `u_link_rx/_061_`).
+The route repair now repairs the pair link's inputs apart from the rest of
+the design, and the second stepping's ECO sizes the drivers of
+driver-bound data nets. Run release-6, one `make signoff` in a clean clone
+at commit `4203547` with those fixes, built and signed off the tile
+(SIGNOFF PASS) and built and repaired the top, whose slack check now meets
+setup at SS by +28.0 ps on the pair link and hold at FF by +8.1 ps; the
+run then stopped on a race between two of its own steps, which started the
+top again from synthesis, and was ended by hand before its second
+stepping. The race is fixed (commit `bba7e4b`). RESULT_OF_FULL_SIGNOFF
+State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS under the release bars (release-4 and release-5, the same tile) | SIGNOFF PASS under the release bars (release-4; release-5 with the split, setup +59.7 ps, hold +4.3 ps at FF); every ECO check passes |
-| `fep_engine` | SIGNOFF PASS under the release bars in release-4 (hold +4.1 ps at FF); **SIGNOFF FAIL in release-5**, setup -3.4 ps at SS on `pair_data[43]`; flat timing passes in both | SIGNOFF PASS under the release bars in release-4 and release-5 (setup +1.8 ps at SS, hold +7.4 ps at FF with 10 ps uncertainty); worst data net 129.2 ps at SS in release-4, **142.6 ps in release-5** against 130 ps |
+| `fep_tile` | SIGNOFF PASS under the release bars (release-4, release-5 and release-6, the same tile) | SIGNOFF PASS under the release bars (release-4; release-5 with the split, setup +59.7 ps, hold +4.3 ps at FF); every ECO check passes; not rebuilt in release-6 |
+| `fep_engine` | SIGNOFF PASS under the release bars in release-4 (hold +4.1 ps at FF); SIGNOFF FAIL in release-5 (setup -3.4 ps at SS); TOP_ROW | SIGNOFF PASS under the release bars in release-4 and release-5 (setup +1.8 ps at SS, hold +7.4 ps at FF with 10 ps uncertainty); worst data net 129.2 ps at SS in release-4, **142.6 ps in release-5** against 130 ps; not rebuilt in release-6 |
 
 RTL freeze is at commit `1bf0e12`.
 
@@ -128,30 +128,20 @@ Closed:
 
 Open, listed in [signoff/pending](signoff/pending):
 
-- `fep_engine`, first stepping: setup at SS. Release-5 misses by 3.4 ps on
-  `pair_data[43]` into `u_link_rx/rx_data[43]` (1 of 8,181 endpoints), where
-  release-4 met the same kind of path at +13.4 ps. The pair link's inputs
-  sit in a narrow window: their flops take the clock 62 to 71 ps before the
-  register from which the port budgets count (which sits behind a clock
-  gate), and each input carries seven hold buffers, which the route repair
-  adds for its 10 ps hold target with the 25 ps flat lead; the new route
-  then took 20 ps of setup from the repair's estimate. The fix is at the
-  cause, in the top's tree (the link's flops and the tiles' registers at
-  the spine's arrival), and needs the top's flow from the tree on and a full
-  run; it is not made yet ([runs/make_signoff.rst](runs/make_signoff.rst),
-  section Run release-5).
 - `fep_engine`, second stepping: the 130 ps data-net bar. Release-5 misses
-  it on one net, 142.6 ps at SS on `u_link_rx/_061_` (a flop output in the
-  same link), which the ECO's log does not name among the nets it sized or
-  split, so its new route took it over. Release-4 met the bar by 0.8 ps
-  without the split. The split of wire-bound nets (commit `de736ba`) that
-  release-5 adds worked on the nets it took (96 at the top, 21 in the tile;
-  the tile's worst fell from 124.0 to 121.3 ps), but not on nets that the
-  new route alone lengthens.
+  it on one net, 142.6 ps at SS on `u_link_rx/_061_` (the QN of an SDFHx1
+  whose wire capacitance the new route raised from 7.2 to 9.4 fF, taking
+  the net from 114.7 ps to 142.6 ps). The ECO now sizes the driver of every
+  driver-bound data net over 104 ps (the bar divided by that 1.24), and
+  that net's flop among them ([runs/eco.rst](runs/eco.rst), section
+  Driver-bound nets), but no run has judged it yet: window-1's ECO was
+  taken by the out-of-memory kill, and release-6 was ended before its ECO.
 - One `make signoff` at one commit in which every level of both steppings
   passes and every own script passes in the run: release-4 missed only the
-  reset check's in-run clash, which release-5 shows fixed; release-5 misses
-  the two items above.
+  reset check's in-run clash, which release-5 shows fixed; release-5 missed
+  the top's setup (now met in release-6's top) and the data-net bar above;
+  release-6 stopped on a race between its own steps (now fixed) before its
+  second stepping.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
