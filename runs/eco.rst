@@ -681,8 +681,9 @@ DRIVER-BOUND NETS). The tile keeps its settings.
 On release-5's repaired top, a session of the flow's own with the
 procedure alone sized 271 drivers: 65 BUFx2 to BUFx3, 45 SDFHx1 to SDFHx2
 (``u_link_rx/word_data[24]`` among them), 43 INVx1 to INVx2, 37 BUFx5 to
-BUFx6f, 29 BUFx3 to BUFx4 and 52 others; it named 14 drivers that have no
-larger size (OA21x2, AO221x2, AND5x2 and OAI21x1). In window-1's ECO, on
+BUFx6f, 29 BUFx3 to BUFx4 and 52 others; it named 53 drivers that have no
+larger size and left them (14 XNOR2x2, 9 OAI21x1, 8 AOI221x1, 7 NAND2x2,
+5 XOR2x2 and 10 of five more kinds). In window-1's ECO, on
 window-1's repaired top, the stage sized 257::
 
     extracted transition: 257 drivers of driver-bound nets over 104 ps sized
