@@ -405,8 +405,11 @@ A later run of the same first-stepping flow, release-5 at commit
 missed setup at SS by 3.4 ps on one pair link input, and its second
 stepping missed the data-net bar on one of the link's nets (142.6 ps). The
 top's placement does not repeat between runs, so a rebuild of the release
-commit is not sure to sign off. The README's status table gives the state
-of each level and stepping and the run behind it.
+commit is not sure to sign off. The flow after it repairs the pair link's
+inputs apart from the rest of the top; its first run, release-6 at commit
+``4203547``, met setup at SS on the pair link by +28.0 ps, but did not
+rebuild the second stepping. The README's status table gives the state of
+each level and stepping and the run behind it.
 
 These figures are estimates or not yet final:
 
