@@ -315,12 +315,22 @@ R5 and R6 come from the clean run release-1 over both steppings.
      - In the clean run release-5 the top's first stepping missed setup at
        SS by 3.4 ps on a pair link input, and its second stepping missed
        the 130 ps data-net bar on one of the link's nets (142.6 ps). The
-       link's input flops take the clock 62 to 71 ps before the register
-       from which the port budgets count, and each input carries seven
-       hold buffers from the repair's 10 ps hold target with the 25 ps
-       flat lead of R2. Release-4 met both with the same flow.
+       link's inputs sit in a window of about 60 ps at SS: the port budget
+       counts from a register whose clock path shares only the clock
+       port's buffers with the link's flops, so the 5% derates take about
+       50 ps at SS and 30 ps at FF, and the route repair's hold target
+       with the 25 ps flat lead of R2 gave many inputs two hold buffers,
+       after which the new route took up to 20 ps more setup. The net
+       over the bar is a flop output whose transition follows its wire's
+       capacitance, which the new route raised by 31%. Release-4 met both
+       with the same flow.
      - high
-     - Open. The fix is at the cause, the top's tree: the link's flops and
-       the tiles' registers at the spine's arrival, which also removes the
-       flat lead. Until then a rebuild of the top is not sure to sign off.
-     - top sign-off run, ``make check-data-slew``, runs/make_signoff.rst
+     - Setup fixed in the flow and met in release-6's top: the route
+       repair repairs the link's inputs first with a 30 ps setup margin and
+       then holds their nets (+28.0 ps at SS, hold +8.1 ps at FF). The
+       data-net bar: the ECO sizes the drivers of driver-bound nets over
+       104 ps; not yet judged by a run. The tree's long, separate paths
+       to the budget's register and the link's flops are not changed.
+     - top sign-off run, ``make check-data-slew``, runs/top_closure.rst
+       (section The pair link's input window), runs/eco.rst (section
+       Driver-bound nets)

@@ -150,11 +150,13 @@ express without binding the frozen clock tree, so the project's own
 Weaknesses found and not fixed:
 
 - The top's tree reaches the tiles' registers 20 ps (FF) to 50 ps (SS)
-  before the spine's, where the architecture asks for one arrival, and the
-  pair link's flops 62 to 71 ps (SS) before the register from which the
-  port budgets count. The top's repair covers it for hold at a cost in
-  setup on the link's inputs (open item above); the tree itself is not
-  rebalanced.
+  before the spine's, where the architecture asks for one arrival; the
+  repairs cover it with the 25 ps flat lead. The pair link's flops and the
+  register from which the port budgets count share only the clock port's
+  buffers, over paths of about 500 ps at SS, so the 5% derates leave the
+  link's inputs a window of about 60 ps at SS. The route repair now
+  repairs them apart from the rest (release-6: +28.0 ps at SS); the tree
+  itself is not changed.
 - The top's abstract shows its supplies only as small pins at the west
   edge, and the M9 straps as obstruction; the chip's bumps connect from the
   DEF or GDS (integration notes, section Power).
@@ -179,7 +181,15 @@ Weaknesses found and not fixed:
   setup slack at SS is +4.7 ps in release-4 and +1.8 ps in release-5.
 - The new route after the route repair also moves setup against the
   repair's estimate: 20 ps lost on `pair_data[43]` in release-5, against
-  the 10 ps setup margin.
+  the 10 ps setup margin. The pair link's inputs now take 30 ps; the rest
+  of the top keeps 10 ps.
+- Two changes since release-6 have not been judged by a run: the route
+  repair's 15 ps hold target (commit `12d1053`; at 10 ps the worst hold at
+  FF was -0.5 ps in run window-1 and +8.1 ps in release-6) and the
+  lock on each level's synthesis (commit `bba7e4b`; two calls side by side
+  were tried). Run window-2, which was to judge the first, was taken twice
+  by the kernel's out-of-memory kill beside release-6: a second top route
+  does not fit beside a release run in 47 GB.
 
 ## Using it
 
