@@ -557,8 +557,8 @@ The pair link's input window) and, in the second stepping's ECO, the sizing
 of the drivers of driver-bound data nets (runs/eco.rst). Beside it ran the
 dev runs window-1 and window-2 on copies of release-5's build, at the
 lowest priority and first in line for the kernel's out-of-memory kill,
-which took three of their stages (two route repairs and one ECO) and none
-of the run's.
+which took three of their stages (window-1's ECO and window-2's route
+repair twice) and none of the run's.
 
 .. list-table:: Steps of run release-6, from ``build/signoff-times.txt``
    :header-rows: 1
@@ -616,6 +616,54 @@ by side then both report the inputs unchanged.
 Sign-off of the repaired top by hand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/fep_engine.toml -j 5 --release -v``, the step's own
-command, run by hand in the same clone at 12:43 on the route repair's
-database of this run, reading the tile's sign-off of this run.
+The step's own command, ``signoff run signoff/fep_engine.toml -j 5
+--release -v``, was started by hand in the same clone at 12:43 on the route
+repair's database of this run. A first look with ``--only slack`` (its own
+``--out``) showed every slack item met and one failure, the stale pending
+row of release-5's setup miss::
+
+    fail pending/setup/func/SS: nothing fails under the pending row fep_engine:slack:setup/func/SS: remove the row
+
+so that run was stopped, the row removed (commit ``f5565bb``), and the full
+sign-off run again from a clone at that commit that reads this run's build
+(``signoff run signoff/fep_engine.toml -j 8 --release -v --out``; its own
+folder, 8 jobs instead of 5 to end before the session's landing; the
+commits between ``4203547`` and ``f5565bb`` change no input of the
+database). Its verdict::
+
+    SIGNOFF PASS fep_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +28.0 ps at SS (``pair_data[38]``), hold +20.1 ps (SS), +12.7 ps
+(TT) and +8.1 ps (FF), 32,507 placed cells, 4,447.5 um2 of cells, 78.58%
+utilisation, IR drop 1.29%, clock transition 35.5 ps, and the record check
+against runs/signoff.csv passed (18 items).
+
+The second stepping's ECO of the top was then run by hand with the
+stage's own command (the ECO stage's line of ``make -n engine-eco``) at
+``4203547`` in the same clone, on this run's repaired top and ECO'd tile
+views (2,646 s, clean route). It started at setup +28.0 ps and hold
++3.1 ps (10 ps hold uncertainty) on the flow's extraction, sized 265
+drivers of driver-bound nets, split 97 nets, inserted 22 buffers from
+``repair_design`` and 472 hold buffers (``RSZ-0064``, stuck at +5.2 ps on
+its estimate), changed 1,272 cells, and ended at setup +21.9 ps on its
+estimate. Its sign-off did not fit before the session's landing. The
+project's own checks on its database, the data-net check on the flow's own
+extraction of it (``6_final.spef``) rather than on sign-off's export::
+
+    fep_engine   cells added         822    2.53% at most 3% (975)   pass
+    fep_engine   cells moved         158    0.49% at most 2% (650)   pass
+    fep_engine   flops added           0          0                  pass
+    worst data-net transition (ps)          128.8      130.0  pass   (SS; rdata[52])
+    worst data-net transition (ps)           89.2      130.0  pass   (FF)
+
+So the driver-bound sizing held the top under the bar on this database,
+by 1.2 ps at SS, where the net that release-5 missed on is no longer among
+the worst ten; the ECO's sign-off, flat timing and the rest of the
+project's checks of the second stepping are not run on it.
+
+Release-6 therefore signs off the tile's first stepping and the top's
+first stepping (the top by hand after the race, at ``f5565bb``) and builds
+the top's second stepping, but it is not one complete ``make signoff``:
+the tile's second stepping and the top's second stepping were not signed
+off in it, and the project's scripts did not run. Release 1.0 stays at
+``fcae8dc``.
