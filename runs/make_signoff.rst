@@ -643,10 +643,10 @@ stage's own command (the ECO stage's line of ``make -n engine-eco``) at
 ``4203547`` in the same clone, on this run's repaired top and ECO'd tile
 views (2,646 s, clean route). It started at setup +28.0 ps and hold
 +3.1 ps (10 ps hold uncertainty) on the flow's extraction, sized 265
-drivers of driver-bound nets, split 97 nets, inserted 22 buffers from
-``repair_design`` and 472 hold buffers (``RSZ-0064``, stuck at +5.2 ps on
-its estimate), changed 1,272 cells, and ended at setup +21.9 ps on its
-estimate. Its sign-off did not fit before the session's landing. The
+drivers of driver-bound nets, split 92 nets, inserted 21 buffers from
+``repair_design`` and 709 hold buffers (``RSZ-0064``: hold +5.2 ps on its
+estimate, under its 10 ps target), changed 1,272 cells, and ended at setup
++21.9 ps on its estimate. Its sign-off did not fit before the session's landing. The
 project's own checks on its database, the data-net check on the flow's own
 extraction of it (``6_final.spef``) rather than on sign-off's export::
 
@@ -655,6 +655,7 @@ extraction of it (``6_final.spef``) rather than on sign-off's export::
     fep_engine   flops added           0          0                  pass
     worst data-net transition (ps)          128.8      130.0  pass   (SS; rdata[52])
     worst data-net transition (ps)           89.2      130.0  pass   (FF)
+    fep_engine      33329         4523.1         3893          283.8     6.27 pass   (hold-buffer share)
 
 So the driver-bound sizing held the top under the bar on this database,
 by 1.2 ps at SS, where the net that release-5 missed on is no longer among
