@@ -329,7 +329,8 @@ R5 and R6 come from the clean run release-1 over both steppings.
        repair repairs the link's inputs first with a 30 ps setup margin and
        then holds their nets (+28.0 ps at SS, hold +8.1 ps at FF). The
        data-net bar: the ECO sizes the drivers of driver-bound nets over
-       104 ps; not yet judged by a run. The tree's long, separate paths
+       104 ps; release-6's top ECO, by hand, meets the bar on the flow's
+       extraction (128.8 ps at SS), not yet on sign-off's export. The tree's long, separate paths
        to the budget's register and the link's flops are not changed.
      - top sign-off run, ``make check-data-slew``, runs/top_closure.rst
        (section The pair link's input window), runs/eco.rst (section

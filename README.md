@@ -38,13 +38,19 @@ at commit `4203547` with those fixes, built and signed off the tile
 setup at SS by +28.0 ps on the pair link and hold at FF by +8.1 ps; the
 run then stopped on a race between two of its own steps, which started the
 top again from synthesis, and was ended by hand before its second
-stepping. The race is fixed (commit `bba7e4b`). RESULT_OF_FULL_SIGNOFF
+stepping. The race is fixed (commit `bba7e4b`). Sign-off of that repaired
+top, by hand under the release bars (commit `f5565bb`, which only removes
+the stale pending row), gives SIGNOFF PASS; its second stepping, built by
+hand from the same database, meets the ECO's size bars and the 130 ps
+data-net bar on the flow's own extraction (128.8 ps at SS) but has no
+sign-off yet ([runs/make_signoff.rst](runs/make_signoff.rst), section Run
+release-6).
 State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
 | `fep_tile` | SIGNOFF PASS under the release bars (release-4, release-5 and release-6, the same tile) | SIGNOFF PASS under the release bars (release-4; release-5 with the split, setup +59.7 ps, hold +4.3 ps at FF); every ECO check passes; not rebuilt in release-6 |
-| `fep_engine` | SIGNOFF PASS under the release bars in release-4 (hold +4.1 ps at FF); SIGNOFF FAIL in release-5 (setup -3.4 ps at SS); TOP_ROW | SIGNOFF PASS under the release bars in release-4 and release-5 (setup +1.8 ps at SS, hold +7.4 ps at FF with 10 ps uncertainty); worst data net 129.2 ps at SS in release-4, **142.6 ps in release-5** against 130 ps; not rebuilt in release-6 |
+| `fep_engine` | SIGNOFF PASS under the release bars in release-4 (hold +4.1 ps at FF); SIGNOFF FAIL in release-5 (setup -3.4 ps at SS); **SIGNOFF PASS on release-6's top** by hand after the run (setup +28.0 ps at SS, hold +8.1 ps at FF) | SIGNOFF PASS under the release bars in release-4 and release-5 (setup +1.8 ps at SS, hold +7.4 ps at FF with 10 ps uncertainty); worst data net 129.2 ps at SS in release-4, **142.6 ps in release-5** against 130 ps; release-6's ECO, by hand: 128.8 ps on the flow's extraction, no sign-off yet |
 
 RTL freeze is at commit `1bf0e12`.
 
@@ -52,8 +58,10 @@ RTL freeze is at commit `1bf0e12`.
 
 Figures come from the runs named in [runs/runs.csv](runs/runs.csv) and
 [runs/signoff.csv](runs/signoff.csv). The sign-off figures come from run
-release-4 (commit `fcae8dc`, the release) and run release-5 (commit
-`2698ef7`, the current flow), each named in its row; every sign-off run of
+release-4 (commit `fcae8dc`, the release), run release-5 (commit
+`2698ef7`) and run release-6 (commit `4203547`, the current flow but for
+the synthesis lock and the route repair's 15 ps hold target), each named in
+its row; every sign-off run of
 both passed the record check against runs/signoff.csv, whose tile rows are
 release-5's recording runs and whose top rows are release-1's. The top's
 placement does not repeat bit for bit between runs (the tile's does). All
@@ -76,14 +84,14 @@ estimate.
 | tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-3 |
 | tile DRC, LVS, RTL comparison | clean, every register proved | clean, 3,735 of 3,735 | clean, proved | release-3 |
 | tile ECO size | at most 3% added, 2% moved, no flop | | 140 added (0.45%), 49 moved (0.16%), 0 flops | release-5, `make check-eco-size` |
-| top setup, SS | no negative slack | +13.4 ps (release-4); **-3.4 ps (release-5)**, on `pair_data[43]`, 1 of 8,181 endpoints | +4.7 ps (release-4), +1.8 ps (release-5) | release-4, release-5 |
-| top hold, SS and FF | no negative slack | +14.1 ps (SS), +4.1 ps (FF) (release-4); +18.4 ps, +2.3 ps (release-5) | +21.5 ps (SS), +7.1 ps (FF) (release-4); +18.4 ps, +7.4 ps (release-5); with 10 ps hold uncertainty | release-4, release-5 |
+| top setup, SS | no negative slack | +13.4 ps (release-4); **-3.4 ps (release-5)**, on `pair_data[43]`, 1 of 8,181 endpoints; +28.0 ps (release-6, on `pair_data[38]`) | +4.7 ps (release-4), +1.8 ps (release-5) | release-4, release-5 |
+| top hold, SS and FF | no negative slack | +14.1 ps (SS), +4.1 ps (FF) (release-4); +18.4 ps, +2.3 ps (release-5); +20.1 ps, +8.1 ps (release-6) | +21.5 ps (SS), +7.1 ps (FF) (release-4); +18.4 ps, +7.4 ps (release-5); with 10 ps hold uncertainty | release-4, release-5, release-6 |
 | top clock transition, TT | at most 60 ps | worst 31.5 ps | worst 29.5 ps | release-3, release-2-eco10 |
-| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | release-4: worst data net 129.2 ps at SS (`u_stream_out/net6173`), none over 130; 120.5 ps at FF. **Release-5, with the split: 142.6 ps at SS on `u_link_rx/_061_`, one net over 130**; 86.4 ps at FF. Earlier runs missed it too (136.0 ps, release-2-eco-slew) | release-4, release-5, `make check-data-slew` |
+| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | release-4: worst data net 129.2 ps at SS (`u_stream_out/net6173`), none over 130; 120.5 ps at FF. **Release-5, with the split: 142.6 ps at SS on `u_link_rx/_061_`, one net over 130**; 86.4 ps at FF. Earlier runs missed it too (136.0 ps, release-2-eco-slew). Release-6, with the sizing of driver-bound nets, by hand: 128.8 ps at SS and 89.2 ps at FF on the flow's own extraction, none over 130; not yet on sign-off's export | release-4, release-5, `make check-data-slew` |
 | top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-3, [runs/top_ir.rst](runs/top_ir.rst) |
 | top DRC, LVS, routing | clean | clean | clean | release-3, release-2-eco10 |
 | top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-3 |
-| top ECO size | at most 3% added, 2% moved, no flop | | 786 added (2.42%), 65 moved (0.20%), 0 flops (release-4); 800 added (2.45%), 85 moved (0.26%), 0 flops (release-5) | release-4, release-5, `make check-eco-size` |
+| top ECO size | at most 3% added, 2% moved, no flop | | 786 added (2.42%), 65 moved (0.20%), 0 flops (release-4); 800 added (2.45%), 85 moved (0.26%), 0 flops (release-5); 822 added (2.53%), 158 moved (0.49%), 0 flops (release-6, with the sizing of driver-bound nets) | release-4, release-5, `make check-eco-size` |
 | flat timing across both levels | no negative slack, both modes, SS and FF | pass in both modes at SS and FF in release-5's own run: setup +1.0 ps (SS), hold +1.4 ps (FF); the fault runs fail as they must | pass in both modes at SS and FF with 10 ps hold uncertainty: setup +1.8 ps (SS), hold +0.9 ps (FF) on release-5's build, by hand after the run ([runs/flat_timing.rst](runs/flat_timing.rst), section Second stepping) | release-5, `make flat-timing`; `make flat-timing-eco` |
 | total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-3, release-5, `make check-ir-total` |
 | SLVT share | at most 35% of cells | 0.45% (tile), 0.97% (top) | | release-5, `make check-slvt` |
@@ -92,7 +100,7 @@ estimate.
 | no control output unknown after reset | four-state simulation | pass in the run; fails without reset, as it must | same RTL | release-5, `make reset-x reset-x-fault` |
 | `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.20 ns at SS (arrival about 3.05 ns at the farthest enable), 18,744 of 18,744 enables reached; the fault runs fail as they must | setup +7.20 ns at SS, all enables reached | release-4 and release-5 by hand after the runs, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
 | scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, 21 top chains, one capture each at the shift rate; the fault runs fail as they must | | release-3, `make scan-shift scan-shift-fault` on both final netlists |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-4 (`fcae8dc`): SIGNOFF PASS for both steppings at both levels and hand-off views; every own script passes except the reset check's in-run clash (passes by hand). Release-5 (`2698ef7`): SIGNOFF PASS for three of the four configurations, FAIL for `fep_engine` (setup -3.4 ps); every own script passes in the run except the top's data-net transition in the second stepping (142.6 ps) ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-4, release-5 |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-4 (`fcae8dc`): SIGNOFF PASS for both steppings at both levels and hand-off views; every own script passes except the reset check's in-run clash (passes by hand). Release-5 (`2698ef7`): SIGNOFF PASS for three of the four configurations, FAIL for `fep_engine` (setup -3.4 ps); every own script passes in the run except the top's data-net transition in the second stepping (142.6 ps). Release-6 (`4203547`): SIGNOFF PASS for the tile; a race between two of its steps restarted the top from synthesis and the run was ended before the second stepping; the repaired top signs off by hand ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-4, release-5 |
 
 ## What is closed and what is open
 
@@ -134,8 +142,10 @@ Open, listed in [signoff/pending](signoff/pending):
   the net from 114.7 ps to 142.6 ps). The ECO now sizes the driver of every
   driver-bound data net over 104 ps (the bar divided by that 1.24), and
   that net's flop among them ([runs/eco.rst](runs/eco.rst), section
-  Driver-bound nets), but no run has judged it yet: window-1's ECO was
-  taken by the out-of-memory kill, and release-6 was ended before its ECO.
+  Driver-bound nets). Release-6's top ECO, run by hand on its repaired top,
+  meets the bar on the flow's own extraction (128.8 ps at SS, 1.2 ps under
+  it) and the ECO's size bars; its sign-off and the second stepping's
+  checks on sign-off's export are not run yet.
 - One `make signoff` at one commit in which every level of both steppings
   passes and every own script passes in the run: release-4 missed only the
   reset check's in-run clash, which release-5 shows fixed; release-5 missed
