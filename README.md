@@ -44,12 +44,15 @@ the stale pending row), gives SIGNOFF PASS; its second stepping, built by
 hand from the same database, meets the ECO's size bars and the 130 ps
 data-net bar on the flow's own extraction (128.8 ps at SS) but has no
 sign-off yet ([runs/make_signoff.rst](runs/make_signoff.rst), section Run
-release-6).
+release-6). The flow at the head of the repository adds to release-6's the
+synthesis lock and a 15 ps hold target for the top's route repair, which no
+run has judged yet.
+
 State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS under the release bars (release-4, release-5 and release-6, the same tile) | SIGNOFF PASS under the release bars (release-4; release-5 with the split, setup +59.7 ps, hold +4.3 ps at FF); every ECO check passes; not rebuilt in release-6 |
+| `fep_tile` | SIGNOFF PASS under the release bars (release-4, release-5 and release-6, the same tile) | SIGNOFF PASS under the release bars (release-4; release-5 with the split, setup +59.7 ps, hold +4.3 ps at FF); every ECO check passes; rebuilt in release-6 as in release-5, its sign-off ended with the run |
 | `fep_engine` | SIGNOFF PASS under the release bars in release-4 (hold +4.1 ps at FF); SIGNOFF FAIL in release-5 (setup -3.4 ps at SS); **SIGNOFF PASS on release-6's top** by hand after the run (setup +28.0 ps at SS, hold +8.1 ps at FF) | SIGNOFF PASS under the release bars in release-4 and release-5 (setup +1.8 ps at SS, hold +7.4 ps at FF with 10 ps uncertainty); worst data net 129.2 ps at SS in release-4, **142.6 ps in release-5** against 130 ps; release-6's ECO, by hand: 128.8 ps on the flow's extraction, no sign-off yet |
 
 RTL freeze is at commit `1bf0e12`.
