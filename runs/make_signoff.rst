@@ -662,6 +662,43 @@ by 1.2 ps at SS, where the net that release-5 missed on is no longer among
 the worst ten; the ECO's sign-off, flat timing and the rest of the
 project's checks of the second stepping are not run on it.
 
+Sign-off of the second stepping's top by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the next session, on 2026-12-25 from 14:30, the second stepping's
+sign-off of the top ran by hand on that ECO database, in the same clone at
+``a05484d`` (the commits after ``f5565bb`` change only the README), with
+the step's own configuration and bars and its own folder, at the lowest
+priority beside run release-7's first tile stages
+(``signoff run signoff/fep_engine_eco.toml -j 7 --release -v --out``,
+2,604 s). Its verdict::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fep_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       17 of 18 items passed, 0 s
+            fail power_mw: 20.758, recorded as 124.83 (within 2.5)
+    SIGNOFF FAIL fep_engine-eco (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+Both failures come from the tile's second-stepping sign-off, which the run
+had ended before it finished: without that run's report the command
+judges no tile GDS of its own (levels), and it adds no tile power to the
+top's (20.8 mW against 124.8 mW recorded, which is also why its IR drop
+reads 0.64% against 1.29% with the tiles' power). Every other check
+passed: setup +3.9 ps at SS, hold +14.4 ps (SS), +11.6 ps (TT) and
++8.5 ps (FF) with the 10 ps hold uncertainty, clock transition 35.6 ps,
+DRC, LVS, routing, the frozen items (clock tree, pins, pin order, outline,
+logic), bench, gate-level runs and mutants. The project's data-net check
+on this run's export (``make check-data-slew`` with ``ECO_DB``,
+``ECO_SPEF`` and the top's constraints set as ``make eco-checks`` sets
+them, 42 s)::
+
+    worst data-net transition (ps)          128.8      130.0  pass   (SS; rdata[52])
+    worst data-net transition (ps)           89.2      130.0  pass   (FF)
+
+equal to the figures on the flow's own extraction. This is not a sign-off
+of the second stepping: the tile's run is missing beneath it, and the top
+passes setup at SS by only 3.9 ps.
+
 Release-6 therefore signs off the tile's first stepping and the top's
 first stepping (the top by hand after the race, at ``f5565bb``) and builds
 the top's second stepping, but it is not one complete ``make signoff``:

@@ -46,4 +46,4 @@ release-5-top-eco,fep_engine,2698ef7,16,ECO with the split of wire-bound data ne
 window-1-top,fep_engine,8efe098,16,route repair with the pair link's inputs repaired apart on release-5's routed top (dev run) and full sign-off without the release bars; SIGNOFF FAIL on hold at FF (u_link_rx/word_valid SI),+7.8 (SS),0,-0.5 (FF),0,0,32552,4450,78.6,,top_closure.rst
 release-6-tile,fep_tile,4203547,16,GDS and full sign-off under the release bars (make signoff in a clean clone),+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
 release-6-top,fep_engine,4203547 (sign-off at f5565bb),16,GDS and route repair with the pair link's inputs repaired apart (make signoff in a clean clone); full sign-off under the release bars by hand after the run's race,+28.0 (SS),0,+8.1 (FF),0,0,32507,4447.5,78.6,,make_signoff.rst
-release-6-top-eco,fep_engine,4203547,16,ECO with the sizing of driver-bound nets to GDS by hand on release-6's repaired top; no sign-off; worst data net 128.8 ps at SS on the flow's extraction,,,,0,,,,,,make_signoff.rst
+release-6-top-eco,fep_engine,4203547 (sign-off at a05484d),16,ECO with the sizing of driver-bound nets to GDS by hand on release-6's repaired top; sign-off by hand fails only levels and record (the tile ECO's own sign-off missing); worst data net 128.8 ps at SS on sign-off's export,+3.9 (SS),0,+8.5 (FF),0,0,33329,4523.1,,,make_signoff.rst
