@@ -325,13 +325,14 @@ R5 and R6 come from the clean run release-1 over both steppings.
        capacitance, which the new route raised by 31%. Release-4 met both
        with the same flow.
      - high
-     - Setup fixed in the flow and met in release-6's top: the route
+     - Fixed in the flow and met in one clean run. Setup: the route
        repair repairs the link's inputs first with a 30 ps setup margin and
-       then holds their nets (+28.0 ps at SS, hold +8.1 ps at FF). The
+       then holds their nets (release-6 +28.0 ps at SS; release-7 +34.1 ps
+       on the link, +26.5 ps on the top, hold +7.6 ps at FF). The
        data-net bar: the ECO sizes the drivers of driver-bound nets over
-       104 ps; release-6's top ECO, by hand, meets the bar on the flow's
-       extraction (128.8 ps at SS), not yet on sign-off's export. The tree's long, separate paths
-       to the budget's register and the link's flops are not changed.
+       104 ps (release-7: 127.8 ps at SS on sign-off's export, SIGNOFF
+       PASS for both steppings). The tree's long, separate paths to the
+       budget's register and the link's flops are not changed.
      - top sign-off run, ``make check-data-slew``, runs/top_closure.rst
        (section The pair link's input window), runs/eco.rst (section
        Driver-bound nets)

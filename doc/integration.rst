@@ -392,24 +392,26 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-Release 1.0 is commit ``fcae8dc``. Run release-4 (run record make signoff
-over both steppings), one ``make signoff`` from a clean checkout at that
-commit, signs off both steppings at the tile and the top under the release
-bars and builds the hand-off views of both; flat timing across both levels
-passes on it. The second stepping's top meets the 130 ps data-net bar by
-0.8 ps at the slow corner (129.2 ps, measured by the project's own check).
-The views described here are those that run's ``make handoff`` built.
+Release 1.0 is commit ``a05484d``. Run release-7 (run record make signoff
+over both steppings, section Run release-7), one ``make signoff`` from a
+clean checkout at that commit, signs off both steppings at the tile and the
+top under the release bars, builds the hand-off views of both, and passes
+every one of the project's own scripts, flat timing across both levels
+included. The views described here are those that run's ``make handoff``
+built.
 
-A later run of the same first-stepping flow, release-5 at commit
-``2698ef7``, shows how thin the top's margins are on the pair link: its top
-missed setup at SS by 3.4 ps on one pair link input, and its second
-stepping missed the data-net bar on one of the link's nets (142.6 ps). The
-top's placement does not repeat between runs, so a rebuild of the release
-commit is not sure to sign off. The flow after it repairs the pair link's
-inputs apart from the rest of the top; its first run, release-6 at commit
-``4203547``, met setup at SS on the pair link by +28.0 ps, but did not
-rebuild the second stepping. The README's status table gives the state of
-each level and stepping and the run behind it.
+The margins of that run are thin in three places, and the top's placement
+does not repeat between runs, so a rebuild of the release commit is not
+sure to sign off: flat hold at FF is +1.4 ps (first stepping) and +0.8 ps
+(second), the second stepping's top keeps 2.2 ps under the 130 ps
+data-net bar (127.8 ps at SS, measured by the project's own check), and
+its setup at SS is +11.6 ps (+3.9 ps in release-6's second stepping, built
+by hand). Release 1.0 was first declared at ``fcae8dc`` (run release-4),
+whose run failed only the reset check, from a clash with its own fault
+run; a later run of that flow, release-5, missed the top's setup by 3.4 ps
+on the pair link and the data-net bar on one net, both fixed in the flow
+of ``a05484d``. The README's status table gives the state of each level
+and stepping and the run behind it.
 
 These figures are estimates or not yet final:
 

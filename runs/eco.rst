@@ -690,6 +690,39 @@ window-1's repaired top, the stage sized 257::
 
 and went on to 500 hold buffers and 1,155 changed cells; the kernel's
 out-of-memory kill took it during its new route, beside run release-6, and
-release-6 was ended before its own ECO. So the rule has no judged result
-yet: whether it holds the top under 130 ps, and what it costs in moved
-cells against the 2% limit, are open.
+release-6 was ended before its own ECO.
+
+The rule was then judged twice (runs/make_signoff.rst, sections Run
+release-6 and Run release-7). Release-6's top ECO, built by hand, sized
+265 drivers and came out at 128.8 ps at SS on sign-off's export, with 822
+cells added (2.53%) and 158 moved (0.49%). In run release-7 the stage sized
+257 drivers on the run's own repaired top, and the project's check on
+sign-off's export of the ECO gave::
+
+    worst data-net transition (ps)          127.8      130.0  pass   (SS)
+    worst data-net transition (ps)          103.7      130.0  pass   (FF)
+
+with 159 cells added (0.48%), 146 moved (0.44%) and no flop added, and
+SIGNOFF PASS for ``fep_engine-eco`` under the release bars (setup +11.6 ps
+at SS, hold +7.8 ps at FF with 10 ps hold uncertainty). The margin to the
+bar is 2.2 ps.
+
+.. list-table:: The top's ECO in run release-7, before and after
+   :header-rows: 1
+
+   * - figure
+     - first stepping (start)
+     - second stepping
+   * - setup at SS, sign-off
+     - +26.5 ps
+     - +11.6 ps
+   * - hold at SS and FF, sign-off (10 ps hold uncertainty in the second)
+     - +22.3 ps, +7.6 ps (5 ps uncertainty); +2.0 ps at FF on the flow's
+       extraction with 10 ps
+     - +17.7 ps, +7.8 ps
+   * - worst data-net transition at SS, project's check on sign-off's export
+     - not measured against 130 ps; none over its own 180 ps bar (sign-off)
+     - 127.8 ps, none over 130
+   * - cells
+     - 33,058
+     - 33,217: 159 added, 146 moved, 0 flops

@@ -705,3 +705,169 @@ the top's second stepping, but it is not one complete ``make signoff``:
 the tile's second stepping and the top's second stepping were not signed
 off in it, and the project's scripts did not run. Release 1.0 stays at
 ``fcae8dc``.
+
+Run release-7
+-------------
+
+Run release-7 is ``make signoff TILE_CORES=6 ENGINE_CORES=8
+SIGNOFF_CORES=5`` in a seventh clean clone with an empty build folder, at
+commit ``a05484d``, started on 2026-12-25 at 14:29 and ended at 18:40
+(15,078 s, exit 0), with nothing else running beside it but the sign-off
+by hand of release-6's second-stepping top (above) during its first tile
+stages. That commit adds to release-6's flow the lock on each level's
+synthesis and the route repair's 15 ps hold target. No stage was run
+again or by hand, and the clone stayed at one commit from start to end.
+
+.. list-table:: Steps of run release-7, from ``build/signoff-times.txt``
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping
+     - 2,880 s
+     - clean route
+   * - ``fep_tile`` sign-off, release bars
+     - 1,922 s
+     - SIGNOFF PASS, 29 checks: setup +60.8 ps (SS), hold +24.2 ps (SS) and
+       +5.5 ps (FF), 31,054 cells, the same tile as release-4 to release-6
+   * - ``fep_tile`` ECO and its views
+     - 1,983 s
+     - clean route; 92 hold buffers, 302 cells changed, as in release-5
+   * - ``fep_engine`` to GDS and its route repair
+     - 5,692 s
+     - clean route; repair start setup +25.6 ps, hold -16.8 ps at FF; no
+       clock pin buffered; 80 hold buffers; 814 cells changed; on its
+       estimate setup +25.6 ps, hold +8.5 ps
+   * - ``fep_tile-eco`` sign-off, release bars
+     - 1,965 s
+     - SIGNOFF PASS, 30 checks: setup +59.7 ps (SS), hold +19.2 ps (SS)
+       and +4.3 ps (FF) with 10 ps hold uncertainty, 140 cells added, 49
+       moved
+   * - ``fep_engine`` ECO
+     - 2,500 s
+     - clean route; start setup +26.5 ps, hold +2.0 ps (10 ps hold
+       uncertainty); 257 drivers of driver-bound nets sized; 85 nets split;
+       53 hold buffers; 601 cells changed; on its estimate setup +11.1 ps,
+       hold +5.6 ps; after the new route, on the flow's extraction,
+       setup +11.6 ps, hold +6.0 ps
+   * - hand-off views of both steppings and levels
+     - 209 s
+     - built
+   * - ``fep_engine`` sign-off, release bars
+     - 3,376 s
+     - SIGNOFF PASS, 30 checks: setup +26.5 ps (SS), hold +22.3 ps (SS),
+       +18.0 ps (TT), +7.6 ps (FF); 33,058 cells, 4,486.3 um2, 78.63%; IR
+       drop 1.29%; clock transition 29.7 ps
+   * - ``fep_engine-eco`` sign-off, release bars
+     - 3,114 s
+     - SIGNOFF PASS, 31 checks: setup +11.6 ps (SS), hold +17.7 ps (SS),
+       +13.4 ps (TT), +7.8 ps (FF) with 10 ps hold uncertainty; 33,217
+       cells; frozen items kept
+   * - the project's own scripts and their fault runs
+     - 892 s
+     - every check passes and every fault run fails as it must
+
+The verdicts, as the run's logs end::
+
+    SIGNOFF PASS fep_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fep_tile-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fep_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fep_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The race of release-6 did not recur: when the top's sign-off step and its
+ECO step entered the top's chain side by side, both reported every stage's
+inputs unchanged, synthesis included.
+
+The project's own scripts in the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the run's log (``make project-checks``); each script's fault run
+failed as it must, and the two soundness runs of the ECO checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - first stepping
+     - second stepping
+   * - four-state reset (``make reset-x``)
+     - pass: no control output unknown in 400 cycles after reset
+     - same RTL
+   * - scan shift and capture (``make scan-shift``)
+     - pass: 4 tile chains of 925 and 926 flops, each arriving with its
+       inversion and no unknown bit, one capture each at the shift rate
+     -
+   * - flat timing, func, SS
+     - setup +9.3 ps (+26.5 ps in the top's own run), hold +22.3 ps
+     - setup +10.7 ps (+11.6 ps), hold +17.7 ps
+   * - flat timing, func, FF
+     - setup +234.5 ps, hold +1.4 ps (+7.6 ps in the top's own run)
+     - setup +232.6 ps, hold +0.8 ps (+7.8 ps)
+   * - flat timing, shift, SS and FF
+     - setup +665.1 ps (SS), hold +1.4 ps (FF)
+     - setup +671.8 ps (SS), hold +0.8 ps (FF)
+   * - ``scan_en`` by the scan test protocol
+     - setup +7,197.4 ps at SS, 18,744 enables, none untimed
+     - 18,744 enables, none untimed
+   * - SLVT share
+     - 0.45% (tile), 0.84% (top)
+     -
+   * - outline and channels, clock tree
+     - pass
+     - clock tree pass
+   * - hold-buffer share
+     - 4.21% (tile), 6.07% (top)
+     - 4.35% (tile), 6.12% (top)
+   * - total IR drop
+     - 1.99% (VDD), 2.11% (VSS)
+     -
+   * - ECO size
+     -
+     - tile 140 added (0.45%), 49 moved (0.16%); top 159 added (0.48%),
+       146 moved (0.44%); no flop added
+   * - data-net transition on sign-off's export
+     - tile 141.0 ps at SS against its 180 ps bar
+     - tile 121.3 ps (SS), 95.3 ps (FF); top 127.8 ps (SS), 103.7 ps
+       (FF); none over 130 ps
+
+What the run shows
+~~~~~~~~~~~~~~~~~~
+
+- The 15 ps hold target of the route repair. Its first pass, the whole
+  design with the 30 ps setup margin, stopped at +8.5 ps on its estimate
+  (``RSZ-0064``) on the pair link input ``u_link_rx/rx_data[3]``, whose
+  setup at SS was already under that margin; the second pass, with the
+  pair link's nets held, found 25 endpoints under 15 ps, the worst of
+  them on the held nets, and changed nothing. Sign-off's hold at FF is
+  +7.6 ps on ``u_link_rx/rx_data[77]`` SI, 0.9 ps under the estimate's
+  worst. The window of the pair link, not the target, set the top's hold
+  in this run; the 15 ps target is therefore not judged on the rest of
+  the design, which the first pass repaired to at least +8.5 ps.
+- The top's worst setup at SS is now on the frame banks' write data
+  (``u_dispatch/raw_write[1]`` to ``u_frames/g_bank[0]`` ``wd_in[41]``,
+  +26.5 ps), with the pair link's worst input (``pair_data[45]``) at
+  +34.1 ps, where release-6 had it at +28.0 ps.
+- The second stepping's ECO costs the same path 15 ps of setup (+11.6 ps),
+  after its transition sizing, splits and the window pass had taken the
+  estimate to +0.6 ps and its setup repair back to +11.1 ps. The new route
+  after it moved setup by +0.5 ps here; in release-6's ECO by hand the
+  same path lost 18 ps to the new route (+21.9 ps estimated, +3.9 ps at
+  sign-off).
+- Flat timing keeps less hold at FF than the top's own run: +1.4 ps and
+  +0.8 ps against +7.6 ps and +7.8 ps, in line with the 4 to 6 ps by which
+  hold inside a tile reads worse flat than alone. Both pass.
+
+Recording runs
+~~~~~~~~~~~~~~
+
+Each configuration ran once more with ``--record`` and its own ``--out``,
+at the lowest priority beside the run's last steps, in four clones at
+``a05484d`` that read this run's build. The tile's rows of
+runs/signoff.csv came out unchanged (the same tile as release-5's
+recording run); the top's rows of both steppings are this run's.
+
+So release-7 is one ``make signoff`` from a clean checkout at one commit,
+``a05484d``, that signs off both steppings at both levels under the
+release bars, builds the hand-off views of both, and passes every own
+script in the run. Release 1.0 is declared at that commit.

@@ -47,3 +47,7 @@ window-1-top,fep_engine,8efe098,16,route repair with the pair link's inputs repa
 release-6-tile,fep_tile,4203547,16,GDS and full sign-off under the release bars (make signoff in a clean clone),+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
 release-6-top,fep_engine,4203547 (sign-off at f5565bb),16,GDS and route repair with the pair link's inputs repaired apart (make signoff in a clean clone); full sign-off under the release bars by hand after the run's race,+28.0 (SS),0,+8.1 (FF),0,0,32507,4447.5,78.6,,make_signoff.rst
 release-6-top-eco,fep_engine,4203547 (sign-off at a05484d),16,ECO with the sizing of driver-bound nets to GDS by hand on release-6's repaired top; sign-off by hand fails only levels and record (the tile ECO's own sign-off missing); worst data net 128.8 ps at SS on sign-off's export,+3.9 (SS),0,+8.5 (FF),0,0,33329,4523.1,,,make_signoff.rst
+release-7-tile,fep_tile,a05484d,16,GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,0.45,make_signoff.rst
+release-7-tile-eco,fep_tile,a05484d,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 121.3 ps at SS,+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
+release-7-top,fep_engine,a05484d,16,GDS and route repair with a 15 ps hold target and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+26.5 (SS),0,+7.6 (FF),0,0,33058,4486.3,78.6,0.84,make_signoff.rst
+release-7-top-eco,fep_engine,a05484d,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 127.8 ps at SS,+11.6 (SS),0,+7.8 (FF; 10 ps hold uncertainty),0,0,33217,4513.1,78.7,,make_signoff.rst

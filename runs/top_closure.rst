@@ -414,8 +414,13 @@ inputs, which would pay for it in setup, are repaired apart.
 
 Run window-2, the route repair at ``12d1053`` with the 15 ps hold target on
 a second copy of release-5's build, was taken twice by the kernel's
-out-of-memory kill beside run release-6 and has no result: the 15 ps target
-is not yet judged by a run.
+out-of-memory kill beside run release-6 and has no result. Run release-7
+(runs/make_signoff.rst, section Run release-7) is the first with the 15 ps
+target: its first pass stopped at +8.5 ps on the pair link input
+``u_link_rx/rx_data[3]`` (``RSZ-0064``), whose setup at SS already lay
+under that pass's 30 ps margin, and its second pass, with the link's nets
+held, changed nothing. Sign-off's hold at FF came out at +7.6 ps. The
+target did not bind the rest of the top in that run.
 
 Release-6
 ~~~~~~~~~
