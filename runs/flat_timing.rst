@@ -504,3 +504,44 @@ about 3.0 ns. The path passes about 50 buffers, whose names show where they
 come from: placement buffering (``place*``), the transition repair
 (``load_slew*``, ``wire*``) and hold buffers (``hold*``), since the flow
 handles ``scan_en`` as an ordinary net of high fanout.
+
+Run release-7
+-------------
+
+In run release-7 (``make signoff`` at ``a05484d`` in a clean clone,
+runs/make_signoff.rst) every session of both steppings passed inside the
+run's ``make project-checks``, and each fault run failed as it must. From
+the run's log, flat against the top's own sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS, flat (own run)
+     - hold WNS, flat (own run)
+   * - first stepping, func, SS
+     - +9.3 ps (+26.5 ps)
+     - +22.3 ps (+22.3 ps)
+   * - first stepping, func, FF
+     - +234.5 ps (+213.1 ps)
+     - +1.4 ps (+7.6 ps)
+   * - second stepping, func, SS
+     - +10.7 ps (+11.6 ps)
+     - +17.7 ps (+17.7 ps)
+   * - second stepping, func, FF
+     - +232.6 ps (+212.6 ps)
+     - +0.8 ps (+7.8 ps)
+   * - first stepping, shift, SS and FF
+     - +665.1 ps (SS)
+     - +1.4 ps (FF)
+   * - second stepping, shift, SS and FF
+     - +671.8 ps (SS)
+     - +0.8 ps (FF)
+   * - ``scan_en`` by the scan test protocol, SS
+     - +7,197.4 ps, 18,744 enables, none untimed
+     -
+
+Hold at FF is 6.2 ps and 7.0 ps worse flat than in the top's own run, at
+the top of the 4 to 6 ps range seen before; both stay positive. The first
+stepping's setup at SS is 17.2 ps worse flat; its worst flat path was not
+read in this run.
