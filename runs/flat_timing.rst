@@ -543,5 +543,10 @@ the run's log, flat against the top's own sign-off run:
 
 Hold at FF is 6.2 ps and 7.0 ps worse flat than in the top's own run, at
 the top of the 4 to 6 ps range seen before; both stay positive. The first
-stepping's setup at SS is 17.2 ps worse flat; its worst flat path was not
-read in this run.
+stepping's worst setup at SS flat is the output ``scan_out[17]``
+(+9.3 ps), which the top's own run gives +57.2 ps: flat, the port budgets
+of ``clk`` count from a tile register
+(``g_tile[0].u_tile/u_window/u_recip/g_exponent[3].exponent[10]``), the
+one nearest the mean arrival over both levels' registers, and not from
+the top's own. The frame bank's write data, the worst path of the top's
+own run, reads +25.5 ps flat against +26.5 ps.
