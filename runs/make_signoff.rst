@@ -863,9 +863,18 @@ Recording runs
 
 Each configuration ran once more with ``--record`` and its own ``--out``,
 at the lowest priority beside the run's last steps, in four clones at
-``a05484d`` that read this run's build. The tile's rows of
-runs/signoff.csv came out unchanged (the same tile as release-5's
-recording run); the top's rows of both steppings are this run's.
+``a05484d`` that read this run's build. ``fep_tile`` (28 checks),
+``fep_tile-eco`` (29) and ``fep_engine-eco`` (30) passed; the tile's rows
+of runs/signoff.csv came out unchanged (the same tile as release-5's
+recording run), and the ECO'd top's rows are this run's (setup +11.6 ps,
+hold +7.8 ps, 4,513.1 um2). The recording run of ``fep_engine`` failed in
+its routing check, whose rule session the kernel's out-of-memory kill took
+beside a CI test::
+
+    ERROR routing      5 of 6 items passed, 239 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 99 STEP 2428 ;; see .../routing/tile17.log
+
+so its figures were not kept, and it was run again alone.
 
 So release-7 is one ``make signoff`` from a clean checkout at one commit,
 ``a05484d``, that signs off both steppings at both levels under the
