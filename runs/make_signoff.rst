@@ -874,7 +874,14 @@ beside a CI test::
     ERROR routing      5 of 6 items passed, 239 s
             error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 99 STEP 2428 ;; see .../routing/tile17.log
 
-so its figures were not kept, and it was run again alone.
+so its figures were not kept, and it was run again alone (``-j 10``,
+about 38 minutes)::
+
+    SIGNOFF PASS fep_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's first-stepping rows of runs/signoff.csv are now this run's
+(setup +26.5 ps, hold +7.6 ps, 4,486.3 um2 of cells, 124.7 mW), in place
+of release-1's.
 
 So release-7 is one ``make signoff`` from a clean checkout at one commit,
 ``a05484d``, that signs off both steppings at both levels under the
