@@ -6,6 +6,14 @@ source [file join [file dirname [info script]] geometry.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
+# Lists of instances are sorted by name: sorted as handles, they follow the
+# objects' addresses in memory, which differ from run to run, and the
+# detailed placer takes a fence's cells in the order of its group, so the
+# placement did not repeat.
+proc by_name {insts} {
+  return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
 proc port_buffers {pattern} {
   set cells {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -17,7 +25,7 @@ proc port_buffers {pattern} {
       }
     }
   }
-  return [lsort -unique $cells]
+  return [by_name $cells]
 }
 
 # The registers right behind a link: the endpoints that its inputs reach and
@@ -38,7 +46,7 @@ proc port_registers {pattern} {
       lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     }
   }
-  return [lsort -unique $cells]
+  return [by_name $cells]
 }
 
 # Fences the cells against one side of the channel mouth, in a box deep
@@ -107,7 +115,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
-set ::fep_held_port_buffers [lsort -unique $::fep_held_port_buffers]
+set ::fep_held_port_buffers [by_name $::fep_held_port_buffers]
 foreach inst $::fep_held_port_buffers {
   $inst setDoNotTouch 1
 }
