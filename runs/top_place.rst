@@ -60,3 +60,58 @@ Not checked
 
 Global routing of the second run, hold, the clock tree, the top's own scan
 chains and IR drop.
+
+Repeatability of the top's placement
+------------------------------------
+
+Runs release-2 and release-3, and release-6 and release-7, built the top
+from the same inputs and gave different tops. These runs, on 2026-12-25,
+took release-7's floorplan database (``2_floorplan.odb``, sha1
+``bb912bff79ed``) through placement again at 8 threads, as ``make signoff``
+does, in build folders of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - ``3_3_place_gp``
+     - ``3_5_place_dp``
+   * - release-7 (its own placement)
+     - ``a05484d``
+     - ``a231092eaa9b``
+     - ``3f93f71a97db``
+   * - place-repeat-a
+     - ``f30842e`` (flow of ``a05484d``)
+     - ``1bac4a864fbf``
+     - ``07b56b28ac46``
+   * - place-repeat-b
+     - ``84309b8``
+     - ``9fcec85e787a``
+     - ``566326143e2e``
+   * - place-repeat-c
+     - ``84309b8``
+     - ``9fcec85e787a``
+     - ``566326143e2e``
+
+(sha1 of each database, first twelve digits, as the flow's logs print
+them.)
+
+Every figure in the global placement logs of release-7 and place-repeat-a
+is the same, and the DEF of the two ``3_3`` databases differs only in the
+order of the members of the groups ``west_mouth`` and ``east_mouth``. The
+legalization of ``3_5`` then parts: total displacement 5,970.6 µm against
+5,970.8 µm, and 37,463 lines of the two DEFs differ. The fence script
+sorted the fenced cells as object handles, whose text follows their
+addresses in memory, and the detailed placer takes a fence's cells in the
+order of its group. From ``84309b8`` the script sorts them by instance
+name. Runs place-repeat-b and place-repeat-c then gave the same database at
+every placement step, and the same clock tree (``4_1_cts``,
+``25dc62af9e0e``) and global route (``5_1_grt``, ``5afb2d7b1d70``) from it.
+Detailed routing, the route repair and the ECO of the top were not run
+twice; the tile, whose flow has no such fence, repeats through all of them
+(runs release-4 to release-7).
+
+The top of ``84309b8`` is a new placement, so its figures are not those of
+release-7: its clock tree stage ends at worst setup +41.7 ps and hold
++8.7 ps on the flow's estimate (release-7: +38.3 ps and +9.8 ps).
