@@ -51,3 +51,6 @@ release-7-tile,fep_tile,a05484d,16,GDS and full sign-off under the release bars 
 release-7-tile-eco,fep_tile,a05484d,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 121.3 ps at SS,+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
 release-7-top,fep_engine,a05484d,16,GDS and route repair with a 15 ps hold target and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+26.5 (SS),0,+7.6 (FF),0,0,33058,4486.3,78.6,0.84,make_signoff.rst
 release-7-top-eco,fep_engine,a05484d,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 127.8 ps at SS,+11.6 (SS),0,+7.8 (FF; 10 ps hold uncertainty),0,0,33217,4513.1,78.7,,make_signoff.rst
+place-repeat-a,fep_engine,f30842e,16,placement again from release-7's floorplan database at 8 threads: a different legalized top,,,,,,,,,,top_place.rst
+place-repeat-b,fep_engine,84309b8,16,placement (fence members by name) clock tree and global route from release-7's floorplan database at 8 threads,,,,0,,31828,,,,top_place.rst
+place-repeat-c,fep_engine,84309b8,16,the same as place-repeat-b: the same databases at every step,,,,0,,31828,,,,top_place.rst
