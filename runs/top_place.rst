@@ -101,7 +101,7 @@ Every figure in the global placement logs of release-7 and place-repeat-a
 is the same, and the DEF of the two ``3_3`` databases differs only in the
 order of the members of the groups ``west_mouth`` and ``east_mouth``. The
 legalization of ``3_5`` then parts: total displacement 5,970.6 µm against
-5,970.8 µm, and 37,463 lines of the two DEFs differ. The fence script
+5,970.8 µm, and the diff of the two DEFs runs to 37,463 lines. The fence script
 sorted the fenced cells as object handles, whose text follows their
 addresses in memory, and the detailed placer takes a fence's cells in the
 order of its group. From ``84309b8`` the script sorts them by instance
@@ -109,16 +109,16 @@ name. Runs place-repeat-b and place-repeat-c then gave the same database at
 every placement step, and the same clock tree (``4_1_cts``,
 ``25dc62af9e0e``) and global route (``5_1_grt``, ``5afb2d7b1d70``) from it.
 Run release-8, ``make signoff`` at ``84309b8`` in a clean clone with an
-empty build folder (runs/make_signoff.rst, section Run release-8), built
-the tile and its views again, bit for bit as release-7's, and from them the
-same top synthesis, floorplan and placement (``3_5_place_dp``,
-``566326143e2e``) and clock tree (``4_1_cts``, ``25dc62af9e0e``) as
-place-repeat-b. Its global route database differs in its bytes
-(``f8986ed37eb2``) but writes the same DEF and the same route guides as
-place-repeat-b's, and the two logs differ only in run times and in the
-paths of the build folders. Detailed routing, the route repair and
-the ECO of the top were not run twice; the tile, whose flow has no such fence, repeats through all of them
-(runs release-4 to release-7).
+empty build folder (run record make signoff over both steppings, section
+Run release-8), built the tile and its views again, bit for bit as
+release-7's, and from them the same top synthesis, floorplan and placement
+(``3_5_place_dp``, ``566326143e2e``) and clock tree (``4_1_cts``,
+``25dc62af9e0e``) as place-repeat-b. Its global route database differs in
+its bytes (``f8986ed37eb2``) but writes the same DEF and the same route
+guides as place-repeat-b's, and the two logs differ only in run times and
+in the paths of the build folders. Detailed routing, the route repair and
+the ECO of the top were not run twice; the tile, whose flow has no such
+fence, repeats through all of them (runs release-4 to release-7).
 
 The top of ``84309b8`` is a new placement, so its figures are not those of
 release-7: its clock tree stage ends at worst setup +41.7 ps and hold
