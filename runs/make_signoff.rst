@@ -887,3 +887,160 @@ So release-7 is one ``make signoff`` from a clean checkout at one commit,
 ``a05484d``, that signs off both steppings at both levels under the
 release bars, builds the hand-off views of both, and passes every own
 script in the run. Release 1.0 is declared at that commit.
+
+Run release-8
+-------------
+
+Run release-8 is ``make signoff TILE_CORES=6 ENGINE_CORES=8
+SIGNOFF_CORES=5`` in an eighth clean clone with an empty build folder, at
+commit ``84309b8``, started on 2026-12-25 at 20:46 and ended on 2026-12-26
+at 00:38 (13,942 s, exit 0). That commit adds to release-7's flow only the
+fence script's order: the top's fenced cells are listed by name, so that
+the top's placement repeats (run record Top through placement, section
+Repeatability of the top's placement). No stage was run again or by hand,
+and the clone stayed at one commit from start to end. Beside the run ran
+the two placement, clock tree and global route runs of that record, during
+the tile's first stages, and from the end of the top's sign-off the
+recording runs (below).
+
+.. list-table:: Steps of run release-8, from ``build/signoff-times.txt``
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``fep_tile`` to GDS, first stepping
+     - 2,423 s
+     - clean route; the same database as release-4 to release-7
+   * - ``fep_tile`` sign-off, release bars
+     - 1,699 s
+     - SIGNOFF PASS, 29 checks: setup +60.8 ps (SS), hold +24.2 ps (SS) and
+       +5.5 ps (FF), 31,054 cells; every figure as release-7's, the
+       simulation time aside
+   * - ``fep_tile`` ECO and its views
+     - 1,673 s
+     - clean route; sign-off figures as release-7's
+   * - ``fep_engine`` to GDS and its route repair
+     - 4,914 s
+     - clean route; the same placement, clock tree and global route as the
+       repeat runs; repair start setup +19.8 ps, hold -18.3 ps at FF; no
+       clock pin buffered; 734 hold buffers; 914 cells changed; on its
+       estimate setup +19.8 ps, hold +4.4 ps
+   * - ``fep_tile-eco`` sign-off, release bars
+     - 1,729 s
+     - SIGNOFF PASS, 30 checks: setup +59.7 ps (SS), hold +19.2 ps (SS)
+       and +4.3 ps (FF) with 10 ps hold uncertainty, 140 cells added, 49
+       moved
+   * - ``fep_engine`` ECO
+     - 2,322 s
+     - clean route; start setup +16.8 ps, hold -0.7 ps (10 ps hold
+       uncertainty); 282 drivers of driver-bound nets sized; 97 nets split;
+       47 hold buffers; 688 cells changed; on its estimate setup +12.7 ps,
+       hold -0.7 ps; after the new route, on the flow's extraction, setup
+       +10.8 ps
+   * - hand-off views of both steppings and levels
+     - 218 s
+     - built
+   * - ``fep_engine`` sign-off, release bars
+     - 3,124 s
+     - SIGNOFF PASS, 30 checks: setup +16.8 ps (SS), hold +26.3 ps (SS),
+       +17.6 ps (TT), +6.5 ps (FF); 33,125 cells, 4,490.7 um2, 78.64%; IR
+       drop 1.29%; clock transition 30.2 ps
+   * - ``fep_engine-eco`` sign-off, release bars
+     - 3,354 s
+     - SIGNOFF PASS, 31 checks: setup +10.8 ps (SS), hold +16.8 ps (SS),
+       +14.2 ps (TT), +5.0 ps (FF) with 10 ps hold uncertainty; 33,342
+       cells; frozen items kept
+   * - the project's own scripts and their fault runs
+     - 929 s
+     - every check passes and every fault run fails as it must
+
+The verdicts, as the run's logs end::
+
+    SIGNOFF PASS fep_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fep_tile-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fep_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fep_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every later step that entered a level's chain reported each stage's inputs
+unchanged, synthesis included.
+
+The project's own scripts in run release-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the run's log (``make project-checks``); each script's fault run
+failed as it must, and the two soundness runs of the ECO checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - first stepping
+     - second stepping
+   * - four-state reset (``make reset-x``)
+     - pass: no control output unknown in 400 cycles after reset
+     - same RTL
+   * - scan shift and capture (``make scan-shift``)
+     - pass: 4 tile chains of 925 and 926 flops, and the top's 21 chains,
+       each arriving with its inversion and no unknown bit, one capture
+       each at the shift rate
+     -
+   * - flat timing, func, SS
+     - setup +16.8 ps (+16.8 ps in the top's own run), hold +24.2 ps
+     - setup +10.8 ps (+10.8 ps), hold +16.8 ps
+   * - flat timing, func, FF
+     - setup +237.1 ps, hold +1.3 ps (+6.5 ps in the top's own run)
+     - setup +238.0 ps, hold +0.8 ps (+5.0 ps)
+   * - flat timing, shift, SS and FF
+     - setup +660.6 ps (SS), hold +1.3 ps (FF)
+     - setup +664.7 ps (SS), hold +0.8 ps (FF)
+   * - ``scan_en`` by the scan test protocol
+     - setup +7,194.7 ps at SS, 18,744 enables, none untimed
+     - setup +7,231.4 ps at SS, 18,744 enables, none untimed
+   * - SLVT share
+     - 0.45% (tile), 0.87% (top)
+     -
+   * - outline and channels, clock tree
+     - pass
+     - clock tree pass
+   * - hold-buffer share
+     - 4.21% (tile), 6.20% (top)
+     - 4.35% (tile), 6.30% (top)
+   * - total IR drop
+     - 1.99% (VDD), 2.11% (VSS)
+     -
+   * - ECO size
+     -
+     - tile 140 added (0.45%), 49 moved (0.16%); top 217 added (0.65%),
+       161 moved (0.49%); no flop added
+   * - data-net transition on sign-off's export
+     - tile 141.0 ps at SS against its 180 ps bar
+     - tile 121.3 ps (SS), 95.3 ps (FF); top 125.4 ps (SS), 84.2 ps
+       (FF); none over 130 ps
+
+What run release-8 shows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top is a new placement, the first that a rebuild repeats. Its
+  sign-off figures differ from release-7's by less than the record's
+  2% of the period, so every release bar, the record included, passed
+  against release-7's recorded rows.
+- The top's worst setup at SS is now inside the sweep's scaling
+  (``u_sweep/multiply[1]`` to ``u_sweep/u_reduce/u_scale_low/product_sum[34]``,
+  +16.8 ps), with the pair link's worst input (``pair_data[24]``) at
+  +29.6 ps. Flat setup at SS equals the top's own figure here (release-7:
+  9.3 ps flat against 26.5 ps, on ``scan_out[17]``).
+- Hold at FF is again set by the pair link and the words behind it:
+  +6.5 ps on ``u_link_rx/word_data[28]`` to ``u_queue/g_entry[2].data[28]``
+  in the first stepping, +5.0 ps on ``word_data[24]`` in the second. The
+  route repair's first pass stopped at +4.4 ps on its estimate on
+  ``u_link_rx/rx_data[19]`` (``RSZ-0064``), under its 15 ps target, as in
+  release-7.
+- The second stepping's ECO ended at -0.7 ps of hold on its estimate on
+  the same input (``RSZ-0064``); sign-off, on the new route's extraction,
+  reads +5.0 ps at FF on another endpoint. Its worst setup at SS is on a
+  frame bank's address (``u_queue/read_ptr[0]`` to ``u_frames/g_bank[2]``
+  ``addr_in[7]``, +10.8 ps), 6 ps under the first stepping's worst.
+- Flat hold at FF is +1.3 ps and +0.8 ps against +6.5 ps and +5.0 ps in
+  the top's own runs, inside the 4 to 6 ps by which hold inside a tile
+  reads worse flat than alone. Both pass.

@@ -2,19 +2,19 @@ name,figure,value
 fep_engine,bench_credit_latency,5
 fep_engine,bench_interval_end_cycles,246
 fep_engine,bench_pairs_per_kcycle,1000
-fep_engine,cell_area_um2,4486.25
+fep_engine,cell_area_um2,4490.68
 fep_engine,core_area_um2,78277.6
 fep_engine,die_area_um2,78545.5
 fep_engine,excepted_endpoints,344
 fep_engine,exceptions,10
-fep_engine,hold_slack_ns,0.007647
+fep_engine,hold_slack_ns,0.006549
 fep_engine,max_delays_ns,1.176
 fep_engine,period_ns,1.176
-fep_engine,power_mw,124.732
-fep_engine,setup_slack_ns,0.026479
+fep_engine,power_mw,124.757
+fep_engine,setup_slack_ns,0.016751
 fep_engine,synth_cells,25776
 fep_engine,timed_endpoints,16670
-fep_engine,wire_length_um,280413
+fep_engine,wire_length_um,280493
 fep_engine-eco,bench_credit_latency,5
 fep_engine-eco,bench_interval_end_cycles,246
 fep_engine-eco,bench_pairs_per_kcycle,1000
