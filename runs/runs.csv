@@ -54,3 +54,7 @@ release-7-top-eco,fep_engine,a05484d,16,second stepping: ECO to GDS and full sig
 place-repeat-a,fep_engine,f30842e,16,placement again from release-7's floorplan database at 8 threads: a different legalized top,,,,,,,,,,top_place.rst
 place-repeat-b,fep_engine,84309b8,16,placement (fence members by name) clock tree and global route from release-7's floorplan database at 8 threads,,,,0,,31828,,,,top_place.rst
 place-repeat-c,fep_engine,84309b8,16,the same as place-repeat-b: the same databases at every step,,,,0,,31828,,,,top_place.rst
+release-8-tile,fep_tile,84309b8,16,GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same tile as release-7,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,0.45,make_signoff.rst
+release-8-tile-eco,fep_tile,84309b8,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 121.3 ps at SS,+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
+release-8-top,fep_engine,84309b8,16,GDS and route repair from the repeatable placement and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+16.8 (SS),0,+6.5 (FF),0,0,33125,4490.7,78.6,0.87,make_signoff.rst
+release-8-top-eco,fep_engine,84309b8,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 125.4 ps at SS,+10.8 (SS),0,+5.0 (FF; 10 ps hold uncertainty),0,0,33342,4523.2,78.7,,make_signoff.rst
