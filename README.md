@@ -12,25 +12,27 @@ times, and the top `fep_engine`.
 
 <img src="doc/images/fep_engine_route.png" width="360" alt="fep_engine after routing">
 
-`fep_engine` after detailed routing and its route repair (run release-7, commit `a05484d`): the four tiles in the corners, the
+`fep_engine` after detailed routing and its route repair (run release-8, commit `84309b8`): the four tiles in the corners, the
 spine between them with the frame banks at its ends, and the pair link and
 the output links crossing the west and east channels. The routed tile is in
 [doc/images/fep_tile_route.png](doc/images/fep_tile_route.png).
 
-**Release 1.0 is commit `a05484d`** (section Release 1.0). Run release-7,
-one `make signoff` in a clean clone at that commit on 2026-12-25
-([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-7),
+**Release 1.0 is commit `84309b8`** (section Release 1.0). Run release-8,
+one `make signoff` in a clean clone at that commit on 2026-12-25 and 26
+([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-8),
 gives SIGNOFF PASS under the release bars (`signoff run --release`) for
 both steppings at `fep_tile` and at `fep_engine`, builds the hand-off views
 of both, and passes every one of the project's own scripts in the run,
-each fault run failing as it must. signoff/pending holds no row.
+each fault run failing as it must. signoff/pending holds no row. From this
+commit a rebuild repeats the top's placement, clock tree and global route,
+as it did the tile's whole flow.
 
-State by level and stepping, all from run release-7:
+State by level and stepping, all from run release-8:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
 | `fep_tile` | SIGNOFF PASS: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS: setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps |
-| `fep_engine` | SIGNOFF PASS: setup +26.5 ps (SS), hold +7.6 ps (FF) | SIGNOFF PASS: setup +11.6 ps (SS), hold +7.8 ps (FF) with 10 ps hold uncertainty; worst data net 127.8 ps |
+| `fep_engine` | SIGNOFF PASS: setup +16.8 ps (SS), hold +6.5 ps (FF) | SIGNOFF PASS: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps |
 
 RTL freeze is at commit `1bf0e12`. Earlier runs are kept in
 [runs/make_signoff.rst](runs/make_signoff.rst): release-4 (`fcae8dc`, the
@@ -38,51 +40,54 @@ first declaration of release 1.0) passed sign-off everywhere but its reset
 check clashed with its own fault run; release-5 (`2698ef7`) missed the
 top's setup by 3.4 ps on the pair link and its second stepping's data-net
 bar on one net; release-6 (`4203547`) stopped on a race between two of its
-own steps. Each is fixed in the flow of `a05484d`.
+own steps; release-7 (`a05484d`, the second declaration of release 1.0)
+passed everywhere, but a rebuild of its commit gives another top, since
+the top's placement did not repeat. Each is fixed in the flow of
+`84309b8`.
 
 ## Targets and results
 
-Figures come from run release-7 (commit `a05484d`) unless a row names
+Figures come from run release-8 (commit `84309b8`) unless a row names
 another run; [runs/runs.csv](runs/runs.csv) lists every run and
-[runs/signoff.csv](runs/signoff.csv) holds release-7's recorded sign-off
-figures. All runs have the RTL of `1bf0e12`. The SRAMs have typical-only
-Liberty with a 10% derate, so every timing figure through them is an
-estimate. The top's placement does not repeat bit for bit between runs
-(the tile's does).
+[runs/signoff.csv](runs/signoff.csv) holds the recorded sign-off figures
+(the top's from release-8's recording runs, the tile's from earlier
+recording runs of the same tile). All runs have the RTL of `1bf0e12`. The
+SRAMs have typical-only Liberty with a 10% derate, so every timing figure
+through them is an estimate.
 
 | target | specification | first stepping | second stepping | run |
 |---|---|---|---|---|
-| throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | release-7 sign-off (bench), `make function` |
-| interval end | at most 320 cycles | 246 | same RTL | release-7 sign-off (bench) |
-| credit latency outside backpressure | at most 5 cycles | 5 | same RTL | release-7 sign-off (bench) |
-| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-7 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-7 sign-off |
-| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-7 sign-off, [runs/mutants.rst](runs/mutants.rst) |
-| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +59.7 ps | release-7 |
-| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +19.2 ps (SS), +4.3 ps (FF) | release-7 |
-| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 121.3 ps at SS, 95.3 ps at FF, none over 130 | release-7, `make check-data-slew` |
-| tile clock transition, TT | at most 60 ps | 37.2 ps | 37.1 ps | release-7 |
-| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-7 |
-| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-7 |
-| tile DRC, LVS, RTL comparison | clean, every register proved | clean, proved | clean, proved | release-7 |
-| tile ECO size | at most 3% added, 2% moved, no flop | | 140 added (0.45%), 49 moved (0.16%), 0 flops | release-7, `make check-eco-size` |
-| top setup, SS | no negative slack | +26.5 ps (`u_frames/g_bank[0]` write data; the pair link +34.1 ps) | +11.6 ps (the same path) | release-7 |
-| top hold, SS and FF | no negative slack | +22.3 ps (SS), +7.6 ps (FF) | +17.7 ps (SS), +7.8 ps (FF), with 10 ps hold uncertainty | release-7 |
-| top clock transition, TT | at most 60 ps | 29.7 ps | 30.0 ps | release-7 |
-| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | worst 127.8 ps at SS, 103.7 ps at FF, none over 130 | release-7, `make check-data-slew` |
-| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-7, [runs/top_ir.rst](runs/top_ir.rst) |
-| top DRC, LVS, routing | clean | clean | clean | release-7 |
-| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-7 |
-| top ECO size | at most 3% added, 2% moved, no flop | | 159 added (0.48%), 146 moved (0.44%), 0 flops | release-7, `make check-eco-size` |
-| flat timing across both levels | no negative slack, both modes, SS and FF | setup +9.3 ps (SS), hold +1.4 ps (FF) | setup +10.7 ps (SS), hold +0.8 ps (FF) with 10 ps hold uncertainty | release-7, `make flat-timing flat-timing-eco` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
-| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-7, `make check-ir-total` |
-| SLVT share | at most 35% of cells | 0.45% (tile), 0.84% (top) | | release-7, `make check-slvt` |
-| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 6.07% (top) | 4.35% (tile), 6.12% (top) | release-7, `make check-hold-share` |
-| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 157,274 placed (4 x 31,054 in the tiles, 33,058 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | 157,993 | release-7 |
-| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-7, `make reset-x reset-x-fault` |
-| `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.20 ns at SS, 18,744 of 18,744 enables timed; the fault runs fail as they must | all 18,744 enables timed | release-7, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
-| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops, one capture each at the shift rate; the fault runs fail as they must | | release-7, `make scan-shift scan-shift-fault` |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-7 (`a05484d`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 15,078 s ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-7 |
+| throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | release-8 sign-off (bench), `make function` |
+| interval end | at most 320 cycles | 246 | same RTL | release-8 sign-off (bench) |
+| credit latency outside backpressure | at most 5 cycles | 5 | same RTL | release-8 sign-off (bench) |
+| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-8 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-8 sign-off |
+| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-8 sign-off, [runs/mutants.rst](runs/mutants.rst) |
+| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +59.7 ps | release-8 |
+| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +19.2 ps (SS), +4.3 ps (FF) | release-8 |
+| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 121.3 ps at SS, 95.3 ps at FF, none over 130 | release-8, `make check-data-slew` |
+| tile clock transition, TT | at most 60 ps | 37.2 ps | 37.1 ps | release-8 |
+| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-8 |
+| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-8 |
+| tile DRC, LVS, RTL comparison | clean, every register proved | clean, proved | clean, proved | release-8 |
+| tile ECO size | at most 3% added, 2% moved, no flop | | 140 added (0.45%), 49 moved (0.16%), 0 flops | release-8, `make check-eco-size` |
+| top setup, SS | no negative slack | +16.8 ps (the sweep's scaling, `u_sweep/u_reduce/u_scale_low`; the pair link +29.6 ps) | +10.8 ps (a frame bank's address, `u_frames/g_bank[2]`) | release-8 |
+| top hold, SS and FF | no negative slack | +26.3 ps (SS), +6.5 ps (FF) | +16.8 ps (SS), +5.0 ps (FF), with 10 ps hold uncertainty | release-8 |
+| top clock transition, TT | at most 60 ps | 30.2 ps | 31.4 ps | release-8 |
+| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | worst 125.4 ps at SS, 84.2 ps at FF, none over 130 | release-8, `make check-data-slew` |
+| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-8, [runs/top_ir.rst](runs/top_ir.rst) |
+| top DRC, LVS, routing | clean | clean | clean | release-8 |
+| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-8 |
+| top ECO size | at most 3% added, 2% moved, no flop | | 217 added (0.65%), 161 moved (0.49%), 0 flops | release-8, `make check-eco-size` |
+| flat timing across both levels | no negative slack, both modes, SS and FF | setup +16.8 ps (SS), hold +1.3 ps (FF) | setup +10.8 ps (SS), hold +0.8 ps (FF) with 10 ps hold uncertainty | release-8, `make flat-timing flat-timing-eco` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
+| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-8, `make check-ir-total` |
+| SLVT share | at most 35% of cells | 0.45% (tile), 0.87% (top) | | release-8, `make check-slvt` |
+| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 6.20% (top) | 4.35% (tile), 6.30% (top) | release-8, `make check-hold-share` |
+| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 157,341 placed (4 x 31,054 in the tiles, 33,125 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | 158,118 | release-8 |
+| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-8, `make reset-x reset-x-fault` |
+| `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.19 ns at SS, 18,744 of 18,744 enables timed; the fault runs fail as they must | setup +7.23 ns at SS, all 18,744 enables timed | release-8, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
+| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops and the top's 21 chains, one capture each at the shift rate; the fault runs fail as they must | | release-8, `make scan-shift scan-shift-fault` |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8 |
 
 ## What is closed and what is open
 
@@ -98,7 +103,7 @@ Closed:
 - Constraints of both levels and modes in [constraints/](constraints/), and
   the second stepping's additions.
 - Both steppings at both levels, from one `make signoff` in a clean
-  checkout at one commit (release-7, `a05484d`): SIGNOFF PASS under the
+  checkout at one commit (release-8, `84309b8`): SIGNOFF PASS under the
   release bars at `fep_tile` and `fep_engine` in each stepping, hand-off
   views of both, and every own script passing in the run (four-state
   reset, scan shift, flat timing in both modes at SS and FF, `scan_en` by
@@ -109,6 +114,12 @@ Closed:
   rest of the top; the drivers of driver-bound data nets sized in the
   second stepping's ECO.
 - The scan test protocol, applied and asserted in the scan shift simulation.
+- A top that a rebuild repeats: the fence script listed the channel-mouth
+  cells in the order of their addresses in memory, which differs from run
+  to run; from `84309b8` it lists them by name, and two placements, clock
+  trees and global routes from one floorplan gave the same databases
+  ([runs/top_place.rst](runs/top_place.rst), section Repeatability of the
+  top's placement).
 - The project's own scripts, each with a fault run that must fail.
 
 Open: nothing is listed in [signoff/pending](signoff/pending).
@@ -119,24 +130,26 @@ express without binding the frozen clock tree, so the project's own
 
 Weaknesses found and not fixed:
 
-- Thin margins in release-7: flat hold at FF is +1.4 ps (first stepping)
-  and +0.8 ps (second), against +7.6 ps and +7.8 ps in the top's own runs,
+- Thin margins in release-8: flat hold at FF is +1.3 ps (first stepping)
+  and +0.8 ps (second), against +6.5 ps and +5.0 ps in the top's own runs,
   in line with hold inside a tile reading 4 to 6 ps worse flat than alone;
-  the top's second-stepping data nets reach 127.8 ps against 130 ps.
-  Release-6's second-stepping top, built and signed off by hand, met setup
-  at SS by only +3.9 ps. A rebuild does not repeat the top bit for bit
-  (below), so a later run can land on the other side of these bars.
-- The second stepping's ECO costs the top's frame-bank write path 15 ps of
-  setup (release-7: +26.5 ps to +11.6 ps); its transition sizing and
-  splits took the path to +0.6 ps on its estimate before its setup repair.
-  The new route after it moved that path by +0.5 ps in release-7 and by
-  -18 ps in release-6's ECO by hand. The ECO's 10 ps setup margin does not
-  cover the second.
-- The route repair's 15 ps hold target was not reached in release-7: its
-  first pass stopped at +8.5 ps on a pair link input whose setup was
-  already under the 30 ps margin of that pass, and its second pass, with
-  the link's nets held, changed nothing, so the rest of the top kept its
-  +8.5 ps floor rather than 15 ps.
+  the second stepping's top meets setup at SS by +10.8 ps, and its data
+  nets reach 125.4 ps against 130 ps. A rebuild of `84309b8` gives the same
+  top through global routing, but a change to the top's flow or inputs
+  gives a new one (and other thread counts may), which can land on the other side of these
+  bars (release-5 missed the top's setup by 3.4 ps; release-6's
+  second-stepping top, built by hand, met it by +3.9 ps).
+- The second stepping's ECO costs the top's worst setup 6 ps in release-8
+  (+16.8 ps to +10.8 ps) and 15 ps in release-7 (+26.5 ps to +11.6 ps, on
+  the frame banks' write data). The new route after the ECO moved that
+  path by +0.5 ps in release-7 and by -18 ps in release-6's ECO by hand;
+  the ECO's 10 ps setup margin does not cover the second.
+- The route repair's 15 ps hold target was not reached in release-7 or
+  release-8: its first pass stopped at +8.5 ps and +4.4 ps on its estimate
+  on a pair link input (`u_link_rx/rx_data[3]`, `rx_data[19]`) whose setup
+  was already under the 30 ps margin of that pass, and its second pass,
+  with the link's nets held, changed nothing. Sign-off read +7.6 ps and
+  +6.5 ps of hold at FF.
 - The top's tree reaches the tiles' registers 20 ps (FF) to 50 ps (SS)
   before the spine's, where the architecture asks for one arrival; the
   repairs cover it with the 25 ps flat lead. The pair link's flops and the
@@ -153,18 +166,17 @@ Weaknesses found and not fixed:
 - The new route of every signal net after the repair or the ECO moves hold
   by a few ps against the stage's estimate (spread 2.7 to 3.3 ps, worst
   5.3 ps loss measured), which the 10 ps hold target at the top covers.
-- The top's global placement at 8 threads does not repeat bit for bit: the
-  same inputs gave different tops in release-2 and release-3 (route
-  repair start setup 13.5 and 20.7 ps), and the route repair started at
-  setup +33.9 ps in release-6 and +25.6 ps in release-7. Each run's top is
-  judged on its own.
+- That the top repeats is shown through global routing only: its detailed
+  route, route repair and ECO were not run twice from one database. The
+  tile, whose flow has no fence, repeats through all of them.
 - `make signoff` needs most of the machine's 47 GB at its peak (the top's
   ECO route holds about 20 GB beside two sign-off runs); in release-3 and
   release-6 other runs beside it were taken by the kernel's out-of-memory
   kill.
 - The top's ECO with its 10 ps hold target stops short of it on a few
-  endpoints (`RSZ-0064`: +5.6 ps on its estimate in release-7, +7.2 ps in
-  release-5), on the pair link's inputs.
+  endpoints on the pair link's inputs (`RSZ-0064`: -0.7 ps on its estimate
+  in release-8, +5.6 ps in release-7, +7.2 ps in release-5). Sign-off, on
+  the new route, read +5.0 ps at FF in release-8.
 
 ## Using it
 
@@ -199,19 +211,23 @@ every result is rebuilt from committed files.
 
 ## Release 1.0
 
-Release 1.0 is commit `a05484d`. Run release-7, `make signoff` from a
-clean checkout at that commit on 2026-12-25 (15,078 s), gave SIGNOFF PASS
-under the release bars (`signoff run --release`) for `fep_tile`,
+Release 1.0 is commit `84309b8`. Run release-8, `make signoff` from a
+clean checkout at that commit on 2026-12-25 and 26 (13,942 s), gave SIGNOFF
+PASS under the release bars (`signoff run --release`) for `fep_tile`,
 `fep_engine`, `fep_tile-eco` and `fep_engine-eco`, built the hand-off
 views of both steppings with `make handoff`, and passed every one of the
 project's own scripts with their fault runs
-([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-7).
-Its recorded figures are in [runs/signoff.csv](runs/signoff.csv).
+([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-8).
+Its recorded figures are in [runs/signoff.csv](runs/signoff.csv): the
+top's rows from release-8's recording runs, and the tile's from earlier
+recording runs of the same tile, whose figures release-8 repeated.
 
 Release 1.0 was first declared at `fcae8dc` (run release-4), whose run
-passed sign-off at every level of both steppings but failed the reset
-check in the run from a clash with its own fault run. A rebuild of that
-commit is not sure to sign off the top again (release-5 missed the top's
-setup by 3.4 ps with the same first-stepping flow), so `a05484d` replaces
-it. A rebuild of `a05484d` is not sure to repeat release-7's top either
-(section What is closed and what is open, weaknesses).
+failed the reset check from a clash with its own fault run, and then at
+`a05484d` (run release-7), which passed everywhere. Neither commit
+rebuilds its own top: the top's placement did not repeat from run to run
+(release-5 missed the top's setup by 3.4 ps with release-4's
+first-stepping flow). The flow of `84309b8` differs from that of
+`a05484d` only in the order in which the fence script lists the
+channel-mouth cells, and a rebuild of it gives the same tile and the same top through global routing (section
+What is closed and what is open).
