@@ -126,7 +126,10 @@ these, and sign-off of the earlier layout of run top-route-ports measured
 522.3, 387.2 and 310.7 ps for ``clk``, and sign-off of the repaired top of
 run release-1 (a new route of the same tree) 521.4, 386.0 and 309.4 ps, and
 sign-off of run release-2, whose tree stage also buffers the clock pins
-over 55 um from their driver, 522.8, 387.3 and 310.7 ps. The top's Liberty views carry its
+over 55 um from their driver, 522.8, 387.3 and 310.7 ps, and sign-off of
+the release's top (run release-8) 525.5, 389.0 and 312.0 ps for ``clk``
+and 139.5, 100.5 and 78.8 ps for ``reg_clk`` (526.4, 389.7 and 312.5 ps
+for ``clk`` in the second stepping). The top's Liberty views carry its
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
 and ``reg_clk``.
 
@@ -392,25 +395,27 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-Release 1.0 is commit ``a05484d``. Run release-7 (run record make signoff
-over both steppings, section Run release-7), one ``make signoff`` from a
+Release 1.0 is commit ``84309b8``. Run release-8 (run record make signoff
+over both steppings, section Run release-8), one ``make signoff`` from a
 clean checkout at that commit, signs off both steppings at the tile and the
 top under the release bars, builds the hand-off views of both, and passes
 every one of the project's own scripts, flat timing across both levels
 included. The views described here are those that run's ``make handoff``
-built.
+built. A rebuild of that commit gives the same tile and the same top
+through global routing (run record Top through placement, section
+Repeatability of the top's placement); the top's detailed route, route
+repair and ECO were not run twice.
 
-The margins of that run are thin in three places, and the top's placement
-does not repeat between runs, so a rebuild of the release commit is not
-sure to sign off: flat hold at FF is +1.4 ps (first stepping) and +0.8 ps
-(second), the second stepping's top keeps 2.2 ps under the 130 ps
-data-net bar (127.8 ps at SS, measured by the project's own check), and
-its setup at SS is +11.6 ps (+3.9 ps in release-6's second stepping, built
-by hand). Release 1.0 was first declared at ``fcae8dc`` (run release-4),
-whose run failed only the reset check, from a clash with its own fault
-run; a later run of that flow, release-5, missed the top's setup by 3.4 ps
-on the pair link and the data-net bar on one net, both fixed in the flow
-of ``a05484d``. The README's status table gives the state of each level
+The margins of that run are thin in three places: flat hold at FF is
++1.3 ps (first stepping) and +0.8 ps (second), the second stepping's top
+keeps 4.6 ps under the 130 ps data-net bar (125.4 ps at SS, measured by
+the project's own check), and its setup at SS is +10.8 ps. Release 1.0
+was first declared at ``fcae8dc`` (run release-4), whose run failed only
+the reset check, from a clash with its own fault run, and then at
+``a05484d`` (run release-7), which passed everywhere but whose top, like
+every earlier one, a rebuild did not repeat; a run of release-4's flow,
+release-5, missed the top's setup by 3.4 ps on the pair link and the
+data-net bar on one net. The README's status table gives the state of each level
 and stepping and the run behind it.
 
 These figures are estimates or not yet final:
