@@ -726,3 +726,36 @@ bar is 2.2 ps.
    * - cells
      - 33,058
      - 33,217: 159 added, 146 moved, 0 flops
+
+In run release-8 (run record make signoff over both steppings, section
+Run release-8), on the first top that a rebuild repeats, the stage sized
+282 drivers, split 97 nets and added 47 hold buffers; its hold repair
+stopped at -0.7 ps on its estimate on the pair link input
+``u_link_rx/rx_data[19]`` (``RSZ-0064``). The project's check on sign-off's
+export of the ECO gave::
+
+    worst data-net transition (ps)          125.4      130.0  pass   (SS)
+    worst data-net transition (ps)           84.2      130.0  pass   (FF)
+
+with 217 cells added (0.65%), 161 moved (0.49%) and no flop added, and
+SIGNOFF PASS for ``fep_engine-eco`` under the release bars.
+
+.. list-table:: The top's ECO in run release-8, before and after
+   :header-rows: 1
+
+   * - figure
+     - first stepping (start)
+     - second stepping
+   * - setup at SS, sign-off
+     - +16.8 ps
+     - +10.8 ps
+   * - hold at SS and FF, sign-off (10 ps hold uncertainty in the second)
+     - +26.3 ps, +6.5 ps (5 ps uncertainty); -0.7 ps at FF on the flow's
+       extraction with 10 ps
+     - +16.8 ps, +5.0 ps
+   * - worst data-net transition at SS, project's check on sign-off's export
+     - not measured against 130 ps; none over its own 180 ps bar (sign-off)
+     - 125.4 ps, none over 130
+   * - cells
+     - 33,125
+     - 33,342: 217 added, 161 moved, 0 flops

@@ -550,3 +550,50 @@ of ``clk`` count from a tile register
 one nearest the mean arrival over both levels' registers, and not from
 the top's own. The frame bank's write data, the worst path of the top's
 own run, reads +25.5 ps flat against +26.5 ps.
+
+Run release-8
+-------------
+
+In run release-8 (``make signoff`` at ``84309b8`` in a clean clone; run
+record make signoff over both steppings, section Run release-8) every
+session of both steppings passed inside the run's ``make project-checks``,
+and each fault run failed as it must. From the run's log, flat against the
+top's own sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS, flat (own run)
+     - hold WNS, flat (own run)
+   * - first stepping, func, SS
+     - +16.8 ps (+16.8 ps)
+     - +24.2 ps (+26.3 ps)
+   * - first stepping, func, FF
+     - +237.1 ps (+215.6 ps)
+     - +1.3 ps (+6.5 ps)
+   * - second stepping, func, SS
+     - +10.8 ps (+10.8 ps)
+     - +16.8 ps (+16.8 ps)
+   * - second stepping, func, FF
+     - +238.0 ps (+215.7 ps)
+     - +0.8 ps (+5.0 ps)
+   * - first stepping, shift, SS and FF
+     - +660.6 ps (SS)
+     - +1.3 ps (FF)
+   * - second stepping, shift, SS and FF
+     - +664.7 ps (SS)
+     - +0.8 ps (FF)
+   * - ``scan_en`` by the scan test protocol, SS
+     - +7,194.7 ps (first), +7,231.4 ps (second), 18,744 enables, none
+       untimed
+     -
+
+The worst hold at FF lies inside ``g_tile[0]`` in both steppings, on scan
+inputs (``u_lower/zero_count[4]`` SI, +1.3 ps; ``u_sweep/read_addr[0]`` SI,
++0.8 ps), 5.2 ps and 4.2 ps under the top's own run, within the 4 to 6 ps
+seen before. Flat setup at SS equals the top's own figure in both
+steppings: the port budgets of ``clk`` count from a tile register in each
+(``g_tile[1].u_tile/u_result/energy[14]`` and
+``g_tile[0].u_tile/u_window/g_k[12].exponent[9]``), and no output now
+comes near the worst path, as ``scan_out[17]`` did in release-7.
