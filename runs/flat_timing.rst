@@ -595,5 +595,6 @@ inputs (``u_lower/zero_count[4]`` SI, +1.3 ps; ``u_sweep/read_addr[0]`` SI,
 seen before. Flat setup at SS equals the top's own figure in both
 steppings: the port budgets of ``clk`` count from a tile register in each
 (``g_tile[1].u_tile/u_result/energy[14]`` and
-``g_tile[0].u_tile/u_window/g_k[12].exponent[9]``), and no output now
-comes near the worst path, as ``scan_out[17]`` did in release-7.
+``g_tile[0].u_tile/u_window/g_k[12].exponent[9]``), and the nearest output
+in the first stepping, ``scan_out[16]``, reads +26.3 ps flat, 9.5 ps above
+the worst path (in release-7, ``scan_out[17]`` was the worst flat path).
