@@ -331,7 +331,8 @@ R5 and R6 come from the clean run release-1 over both steppings.
        on the link, +26.5 ps on the top, hold +7.6 ps at FF). The
        data-net bar: the ECO sizes the drivers of driver-bound nets over
        104 ps (release-7: 127.8 ps at SS on sign-off's export, SIGNOFF
-       PASS for both steppings). The tree's long, separate paths to the
+       PASS for both steppings; release-8: +29.6 ps on the link, +16.8 ps
+       on the top, hold +6.5 ps at FF, 125.4 ps at SS). The tree's long, separate paths to the
        budget's register and the link's flops are not changed.
      - top sign-off run, ``make check-data-slew``, runs/top_closure.rst
        (section The pair link's input window), runs/eco.rst (section

@@ -420,7 +420,12 @@ target: its first pass stopped at +8.5 ps on the pair link input
 ``u_link_rx/rx_data[3]`` (``RSZ-0064``), whose setup at SS already lay
 under that pass's 30 ps margin, and its second pass, with the link's nets
 held, changed nothing. Sign-off's hold at FF came out at +7.6 ps. The
-target did not bind the rest of the top in that run.
+target did not bind the rest of the top in that run. Run release-8, on the
+first top that a rebuild repeats (run record make signoff over both
+steppings, section Run release-8), stopped the same way at +4.4 ps on
+``u_link_rx/rx_data[19]``; its second pass found 78 endpoints under the
+target and changed nothing, and sign-off's hold at FF came out at +6.5 ps
+on ``u_link_rx/word_data[28]`` to ``u_queue/g_entry[2].data[28]``.
 
 Release-6
 ~~~~~~~~~
