@@ -1044,3 +1044,28 @@ What run release-8 shows
 - Flat hold at FF is +1.3 ps and +0.8 ps against +6.5 ps and +5.0 ps in
   the top's own runs, inside the 4 to 6 ps by which hold inside a tile
   reads worse flat than alone. Both pass.
+
+Recording runs of release-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two top configurations ran once more with ``--record`` and their own
+``--out``, at the lowest priority, in two clones at ``84309b8`` that read
+this run's build: ``fep_engine`` from the end of the top's sign-off step,
+beside the second stepping's sign-off and the project's own scripts, and
+``fep_engine-eco`` after them. Both passed::
+
+    SIGNOFF PASS fep_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS fep_engine-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's rows of runs/signoff.csv are now this run's (first stepping:
+setup +16.8 ps, hold +6.5 ps, 4,490.7 um2 of cells, 124.8 mW; second
+stepping: setup +10.8 ps, hold +5.0 ps, 4,523.2 um2, 124.8 mW). The tile's
+were not recorded again: every figure of release-8's tile sign-off runs
+equals release-7's, the simulation time aside, and both passed the record
+check against the rows as they stand.
+
+So release-8 is one ``make signoff`` from a clean checkout at one commit,
+``84309b8``, that signs off both steppings at both levels under the
+release bars, builds the hand-off views of both, and passes every own
+script in the run, on a top that a rebuild repeats through global
+routing. Release 1.0 is declared at that commit, in place of ``a05484d``.

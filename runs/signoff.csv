@@ -18,19 +18,19 @@ fep_engine,wire_length_um,280493
 fep_engine-eco,bench_credit_latency,5
 fep_engine-eco,bench_interval_end_cycles,246
 fep_engine-eco,bench_pairs_per_kcycle,1000
-fep_engine-eco,cell_area_um2,4513.12
+fep_engine-eco,cell_area_um2,4523.23
 fep_engine-eco,core_area_um2,78277.6
 fep_engine-eco,die_area_um2,78545.5
 fep_engine-eco,excepted_endpoints,344
 fep_engine-eco,exceptions,10
-fep_engine-eco,hold_slack_ns,0.007828
+fep_engine-eco,hold_slack_ns,0.005021
 fep_engine-eco,max_delays_ns,1.176
 fep_engine-eco,period_ns,1.176
-fep_engine-eco,power_mw,124.801
-fep_engine-eco,setup_slack_ns,0.011601
+fep_engine-eco,power_mw,124.831
+fep_engine-eco,setup_slack_ns,0.010779
 fep_engine-eco,synth_cells,25776
 fep_engine-eco,timed_endpoints,16670
-fep_engine-eco,wire_length_um,281315
+fep_engine-eco,wire_length_um,281457
 fep_tile,bench_credit_latency,5
 fep_tile,bench_interval_end_cycles,246
 fep_tile,bench_pairs_per_kcycle,1000
