@@ -27,7 +27,11 @@ module fep_drain
   input  logic             beat_left        // a beat left the engine
 );
 
-  localparam logic [2:0] STREAM_SLOTS = 3'd4;  // capacity of the stream output
+  // A credit taken by a read in cycle D comes back in D+5: the beat enters
+  // the stream output register at the end of D+2, leaves in D+3, and the
+  // registered pulse in D+4 returns the credit. Five places, the output
+  // register and its four-entry queue, keep one read a cycle going.
+  localparam logic [2:0] STREAM_SLOTS = 3'd5;  // capacity of the stream output
 
   logic [1:0] drain_frame;
   logic [5:0] drain_k;

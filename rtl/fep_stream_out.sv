@@ -1,4 +1,4 @@
-// Bennett stream output register with a three-entry queue behind it.
+// Bennett stream output register with a four-entry queue behind it.
 module fep_stream_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,12 +17,12 @@ module fep_stream_out (
   input  logic        axis_tready
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0][64:0] entry;
   logic [1:0]  write_ptr;
   logic [1:0]  read_ptr;
-  logic [1:0]  count;
+  logic [2:0]  count;
   logic        load;
   logic        from_queue;
   logic        push;
@@ -34,7 +34,7 @@ module fep_stream_out (
   // always finds room. axis_tready reaches only the load enable and the
   // queue pointers.
   assign load = !axis_tvalid || axis_tready;
-  assign from_queue = (count != 2'd0);
+  assign from_queue = (count != 3'd0);
   assign pop = load && from_queue;
   assign push = in_valid && !(load && !from_queue);
 
@@ -60,7 +60,7 @@ module fep_stream_out (
     if (!rst_n) begin
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
-      count <= 2'd0;
+      count <= 3'd0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
@@ -68,7 +68,7 @@ module fep_stream_out (
       if (pop) begin
         read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
       end
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + 3'(push) - 3'(pop);
     end
   end
 
