@@ -132,13 +132,32 @@ project-checks:
 # sign-off follows the tile's and runs beside the top's ECO; the top ECO's
 # sign-off follows the tile ECO's; the project's own scripts, which read
 # the sign-off runs' reports and parasitics, come last. A level's sign-off
-# never runs beside another that it reads. Misses do not stop the later steps, and
-# build/signoff-times.txt keeps each step's time.
+# never runs beside another that it reads. Misses do not stop the later steps.
+# build/signoff-times.txt keeps each step's time and exit, and the target
+# fails when a step failed or is missing from it.
 signoff:
 	@mkdir -p build
 	@rm -f build/signoff-times.txt
 	@$(MAKE) --no-print-directory timed-tile-final
 	-@$(MAKE) --no-print-directory -j 4 signoff-steps
+	@$(MAKE) --no-print-directory signoff-status
+
+# STEP STATUS
+SIGNOFF_TIMES ?= build/signoff-times.txt
+
+.PHONY: signoff-status signoff-status-fault
+signoff-status:
+	@python3 scripts/step_status.py $(SIGNOFF_TIMES) tile-final $(SIGNOFF_STEPS)
+
+# The status check must fail on a record with one failed and one missing step.
+signoff-status-fault:
+	@mkdir -p build/check
+	@printf '%s\n' "tile-final: 10 s, exit 0" "engine-repair: 10 s, exit 2" > build/check/signoff-times.txt
+	@if python3 scripts/step_status.py build/check/signoff-times.txt tile-final engine-repair signoff-tile; then \
+	  echo "step status passed a failed record"; exit 1; \
+	else \
+	  echo "step status failed on the faulty record, as it must"; \
+	fi
 
 SIGNOFF_STEPS = engine-repair signoff-tile tile-eco-abstract signoff-tile-eco signoff-engine engine-eco \
   signoff-engine-eco handoff project-checks
@@ -175,7 +194,7 @@ ci-flow: tile-place
 	$(MAKE) -j 1 early-engine
 
 ci:
-	$(MAKE) -j 1 reset-x reset-x-fault
+	$(MAKE) -j 1 reset-x reset-x-fault signoff-status-fault
 	$(MAKE) -j 3 --output-sync=target function function-tile ci-flow
 
 .PHONY: help
