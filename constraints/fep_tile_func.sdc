@@ -54,8 +54,11 @@ set_output_delay -max $output_budget {*}$outside [get_ports tile_idle]
 set_output_delay -min 0 {*}$outside [get_ports tile_idle]
 
 # RESET AND TEST
-# These come unregistered from the top's north pins, which have half the cycle
-# outside, so the top keeps 800 ps and the tile's reset tree has the rest.
+# scan_en and scan_in come unregistered from the top's north pins, which have
+# half the cycle outside, so the top keeps 800 ps for them. rst_n comes from
+# the top's register beside its north pin and crosses up to half the top to
+# the tile's pin, and inside it reaches only the register beside that pin, so
+# it takes the same budget.
 set test_budget 800
 set_input_delay -max $test_budget {*}$outside [get_ports {rst_n scan_en scan_in*}]
 set_input_delay -min 0 {*}$outside [get_ports {rst_n scan_en scan_in*}]

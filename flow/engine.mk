@@ -36,7 +36,7 @@ define write_views
 	@mkdir -p $(3)
 	sed '/set_driving_cell/d' $(4) > $(3)/$(1)_views.sdc
 	for corner in slow typical fast; do \
-	  $(2) CORNERS=$$corner LOG_DIR=$(3) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(2) CORNERS=$$corner LOG_DIR=$(3) RUN_LOG_NAME_STEM=views_$$corner FEP_SIGNOFF_SDC=1 \
 	    FEP_VIEWS=$(3) FEP_VIEW_DB=$(5) FEP_VIEW_SDC=$(3)/$(1)_views.sdc \
 	    RUN_SCRIPT=flow/common/views.tcl run >/dev/null || exit 1; \
 	done

@@ -20,7 +20,7 @@ define handoff_level
 	cp $(3)/6_final.v $(4)/$(1).v
 	cp $(3)/6_final.spef $(4)/$(1).spef
 	for mode in func shift; do \
-	  $(2) CORNERS=slow LOG_DIR=$(4) RUN_LOG_NAME_STEM=sdc_$$mode FEP_VIEW_DB=$(3)/6_final.odb \
+	  $(2) CORNERS=slow LOG_DIR=$(4) RUN_LOG_NAME_STEM=sdc_$$mode FEP_SIGNOFF_SDC=1 FEP_VIEW_DB=$(3)/6_final.odb \
 	    FEP_MODE_SDC="constraints/$(1)_$$mode.sdc $(5)" FEP_HANDOFF_SDC=$(4)/$(1)_$$mode.sdc \
 	    RUN_SCRIPT=flow/common/handoff_sdc.tcl run >/dev/null || exit 1; \
 	done

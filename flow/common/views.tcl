@@ -4,6 +4,11 @@ set view_corner $::env(CORNERS)
 set views $::env(FEP_VIEWS)
 set name $::env(DESIGN_NAME)
 
+# The views rest on the constraints that sign-off reads.
+if {[info exists ::env(FEP_SCAN_FREE)]} {
+  error "FEP_SCAN_FREE is set, which frees scan_en in the functional constraints"
+}
+
 # DESIGN
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -9,7 +9,13 @@ ENGINE_DIR  = flow/fep_engine
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv macros/*.sv))
 export SDC_FILE      = constraints/fep_engine_func.sdc
 export FEP_SDC_FILE  = $(SDC_FILE)
+
+# The flow's stages leave scan_en free, so that hold repair sees the scan
+# paths. Calls that write hand-off constraints or timing models set
+# FEP_SIGNOFF_SDC, so they read the constraints as sign-off does.
+ifndef FEP_SIGNOFF_SDC
 export FEP_SCAN_FREE = 1
+endif
 
 # MACROS
 # The tile enters as its abstract and its timing models, one per corner.

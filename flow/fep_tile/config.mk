@@ -11,7 +11,13 @@ export MAX_ROUTING_LAYER = M6
 
 # ORFS drops SDC_FILE after synthesis, and the hooks still need it.
 export FEP_SDC_FILE = $(SDC_FILE)
+
+# The flow's stages leave scan_en free, so that hold repair sees the scan
+# paths. Calls that write hand-off constraints or timing models set
+# FEP_SIGNOFF_SDC, so they read the constraints as sign-off does.
+ifndef FEP_SIGNOFF_SDC
 export FEP_SCAN_FREE = 1
+endif
 
 # MACROS
 TILE_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
