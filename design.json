@@ -90,7 +90,8 @@
       "+test=resets +start=together +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=resets +start=reg_first +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=resets +start=core_first +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=handshake +reset=all"
+      "+test=handshake +reset=all",
+      "+test=drain"
     ]
   },
   "spec": "doc/plan.rst",

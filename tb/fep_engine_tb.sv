@@ -48,6 +48,7 @@ module fep_engine_tb;
   localparam int ZEROING_CYCLES = 255;     // 256 frame addresses, one of them possibly written during reset
   localparam int REG_TIMEOUT = 200;        // reg_clk cycles
   localparam int MEASURE_CYCLES = 16384;
+  localparam int DECISION_SPACING = 6;    // one tried pair in every second sweep slot of three cycles
 
   // PORTS
   logic clk;
@@ -189,6 +190,19 @@ module fep_engine_tb;
   int accepted_decisions = 0;
   int frames_checked = 0;
   int twins_checked = 0;
+
+  // DRAIN AND DECISION TIMING
+  bit timing_watch = 0;
+  int drain_beats = 0;
+  int drain_gaps = 0;
+  int unsigned drain_first = 0;
+  int unsigned drain_last = 0;
+  int unsigned drain_first_gap = 0;
+  bit drain_ended = 0;
+  int decision_words = 0;
+  int unsigned decision_last = 0;
+  int decision_spacing_min = 0;
+  int decision_spacing_max = 0;
 
   // TRAFFIC GENERATOR
   bit generate_traffic = 0;
@@ -524,6 +538,40 @@ module fep_engine_tb;
     end
   endfunction
 
+  // Only the drain run sets timing_watch. Both links are held ready there,
+  // so every cycle with a valid beat or word is a transfer.
+  function automatic void watch_timing();
+    int spacing;
+    if (!timing_watch) begin
+      return;
+    end
+    if (drain_beats > 0 && !drain_ended && axis_tvalid !== 1'b1) begin
+      if (drain_gaps == 0) begin
+        drain_first_gap = cycle;
+      end
+      drain_gaps++;
+    end
+    if (axis_tvalid === 1'b1 && axis_tready === 1'b1 && !drain_ended) begin
+      if (drain_beats == 0) begin
+        drain_first = cycle;
+      end
+      drain_beats++;
+      drain_last = cycle;
+      drain_ended = axis_tlast === 1'b1;
+    end
+    if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
+      spacing = int'(cycle - decision_last);
+      if (decision_words == 1 || (decision_words > 1 && spacing < decision_spacing_min)) begin
+        decision_spacing_min = spacing;
+      end
+      if (decision_words > 0 && spacing > decision_spacing_max) begin
+        decision_spacing_max = spacing;
+      end
+      decision_words++;
+      decision_last = cycle;
+    end
+  endfunction
+
   function automatic void check_total(string name, int interval, int k, logic [63:0] reported,
                                       logic [63:0] coulomb, bank_total total);
     real error;
@@ -705,6 +753,7 @@ module fep_engine_tb;
         watch_credit();
         watch_stream();
         watch_decisions();
+        watch_timing();
         check_frames();
         mark_backpressure();
         choose_word();
@@ -2467,6 +2516,67 @@ module fep_engine_tb;
     settle();
   endtask
 
+  // DRAIN AT FULL RATE
+  // One interval and nothing behind its interval_end, so no sweep competes
+  // with the drain for the banks and the frame must leave one beat a cycle.
+  task automatic run_drain();
+    int replicas [$];
+    int beats;
+    int span;
+    int frames_before;
+    int interval;
+    power_up("together");
+    load_type(0, 3.2, 0.3);
+    load_type(1, 3.6, 0.7);
+    traffic_types = '{0, 1};
+    for (int k = 0; k < REPLICAS; k++) begin
+      replicas.push_back(k);
+    end
+    load_replicas(replicas);
+    start_engine();
+
+    // ten pairs and one interval end
+    timing_watch = 1;
+    frames_before = frames_checked;
+    interval = model.interval;
+    repeat_percent = 0;
+    send_pairs(10);
+    send_end();
+    settle();
+    timing_watch = 0;
+
+    // frame timing
+    beats = 4 * model.active;
+    span = drain_beats > 0 ? int'(drain_last - drain_first) + 1 : 0;
+    $display("FIGURE drain_cycles %0d", span);
+    if (frames_checked - frames_before != 1) begin
+      fail($sformatf("%0d frames checked in the drain run, expected 1", frames_checked - frames_before));
+    end
+    if (drain_beats != beats || !drain_ended) begin
+      fail($sformatf("drain saw %0d beats (axis_tlast %0d), expected %0d", drain_beats, drain_ended, beats));
+    end
+    if (drain_gaps != 0) begin
+      fail($sformatf("axis_tvalid fell in %0d cycles inside the frame, first at cycle %0d", drain_gaps,
+                     drain_first_gap));
+    end
+    if (span != beats) begin
+      fail($sformatf("frame of %0d beats took %0d cycles from first beat to last, expected %0d", beats, span,
+                     beats));
+    end
+
+    // decision spacing
+    $display("decision words %0d, spacing %0d to %0d cycles", decision_words, decision_spacing_min,
+             decision_spacing_max);
+    $display("FIGURE decision_spacing %0d", decision_spacing_max);
+    if (decision_words != attempted_pairs(interval, model.active)) begin
+      fail($sformatf("%0d decision words in the sweep, expected %0d", decision_words,
+                     attempted_pairs(interval, model.active)));
+    end else if (decision_spacing_min != DECISION_SPACING || decision_spacing_max != DECISION_SPACING) begin
+      fail($sformatf("decision words %0d to %0d cycles apart, expected %0d", decision_spacing_min,
+                     decision_spacing_max, DECISION_SPACING));
+    end
+  endtask
+
   // MAIN
   initial begin
     clk = 1'b0;
@@ -2513,6 +2623,7 @@ module fep_engine_tb;
       "tables": run_tables();
       "resets": run_resets();
       "handshake": run_handshake();
+      "drain": run_drain();
       default: fail({"unknown test ", test_name});
     endcase
     $display("cycles %0d, words %0d, pairs %0d, frames %0d, totals %0d, decisions %0d (%0d accepted), core resets %0d",
