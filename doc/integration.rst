@@ -157,7 +157,8 @@ asynchronous reset, and the block has no reset synchronizer at its pins.
 The chip must therefore assert and release ``rst_n`` synchronously to
 ``clk`` and ``reg_rst_n`` synchronously to ``reg_clk``, and both are timed
 as ordinary inputs of their clocks. Both clocks must run while a reset is
-asserted.
+asserted, and ``reg_clk`` may stop at other times (Taffeta-FEP
+specification, section Clocks, resets and modes).
 
 =============  =======================================  ===========================================
 reset          minimum length                           clears
@@ -177,9 +178,10 @@ therefore enter and leave reset together, two ``clk`` cycles after the pin
 (Taffeta-FEP interface specification, section Core reset). The register
 side sees the core reset through a two-flop synchronizer into ``reg_clk``
 and answers every request during it with ``reg_err``. After ``rst_n`` ends,
-the engine zeroes its memories for about 260 cycles and then raises
-``pair_credit`` for six cycles. The sender of the pair link and the consumer
-of the Bennett stream must be reset from the same ``rst_n``.
+the engine zeroes its memories and then grants six credits at the edges
+given in the Taffeta-FEP interface specification, section Pair link. The
+sender of the pair link and the consumer of the Bennett stream must be
+reset from the same ``rst_n``.
 
 Port budgets
 ------------

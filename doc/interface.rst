@@ -206,8 +206,10 @@ that is 0 while ``rst_n`` is asserted. Each cycle in which ``pair_credit`` is
 spends one. The sender must not drive ``pair_valid`` without a credit, and
 the engine ignores ``pair_valid`` while ``rst_n`` is asserted.
 
-After ``rst_n`` ends, the engine zeroes its memories (about 260 cycles) and
-then raises ``pair_credit`` for six consecutive cycles. From then on it
+After ``rst_n`` ends, the engine zeroes its memories and then raises
+``pair_credit`` for six consecutive cycles. The sender registers these
+credits at the 259th to 264th edges after the edge from which the logic runs
+again (section Core reset). From then on it
 returns one credit for every word that leaves its queue. The engine
 guarantees that
 
@@ -281,9 +283,12 @@ The register port is a four-phase request and acknowledge in ``reg_clk``.
 4. The engine drops ``reg_ack`` or ``reg_err``. The host may raise
    ``reg_req`` again from the next cycle.
 
-``reg_ack`` rises at the third ``reg_clk`` edge after the request is
-registered, and a host that drops ``reg_req`` at once can make one access
-every six ``reg_clk`` cycles. ``reg_rdata`` is 0 except with ``reg_ack`` on a read.
+With the core running, ``reg_ack`` or ``reg_err`` rises at the third
+``reg_clk`` edge after the request is registered, or at the fourth for a
+table access that is carried out. A request registered at the first edge
+after the previous ``reg_ack`` or ``reg_err`` fell can be answered one edge
+later. A host that drops ``reg_req`` at once can make one access every six
+``reg_clk`` cycles. ``reg_rdata`` is 0 except with ``reg_ack`` on a read.
 
 Outcome when a reset meets an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +336,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses count 32-bit words. Any address not listed gets ``reg_err``, as
-does a write to a read-only register.
+does a write to a read-only register. Bits not listed read as 0, and writes
+to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +364,7 @@ does a write to a read-only register.
      - rw
      - 64
      - [6:0] ``N``, the active window count, 2 to 64. A write of another
-       value in bits [6:0] gets ``reg_err``, and bits [31:7] are ignored.
+       value in bits [6:0] gets ``reg_err``.
    * - 0x0003
      - ``DROPPED``
      - ro

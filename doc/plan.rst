@@ -186,7 +186,7 @@ Tile arithmetic
 ~~~~~~~~~~~~~~~
 
 The tile computes in a floating-point format with a significand of ``SIG_W``
-bits (planned 18, accepted 16 to 20, set in the package ``fep_pkg``). A
+bits (16, accepted 16 to 20, set in the package ``fep_pkg``). A
 significand holds the leading one and ``SIG_W - 1`` fraction bits. The
 exponent is wide enough that no intermediate value of a legal input
 overflows. Table entries enter by truncating the binary32 fraction to its top
@@ -504,6 +504,8 @@ Stop and quiet
 
 ``CTRL.run`` is 0 after reset. While it is 0, dispatch holds, words stay in
 the queue (``interval_end`` words included) and no further credits return.
+An ``interval_end`` whose sweep has started leaves the queue and returns its
+credit when the sweep ends, whatever ``CTRL.run`` is.
 The engine is quiet when no dispatched pair is in flight (dispatch
 registers, tiles and Coulomb read-add-write all empty) and no sweep has
 started. Words held in the queue do not count. Tables, ``N`` and ``LFSR`` are
@@ -610,7 +612,9 @@ enable).
 
 Resets are synchronous and active low: ``rst_n`` for ``clk`` and
 ``reg_rst_n`` for ``reg_clk``. ASAP7 scan flops have no asynchronous reset.
-Both clocks must run while a reset is asserted.
+Both clocks must run while a reset is asserted. ``reg_clk`` may stop while
+neither reset is asserted, and an access in progress completes when it runs
+again.
 
 .. list-table::
    :header-rows: 1
@@ -980,7 +984,7 @@ RTL freeze
 RTL freeze is declared at commit ``1bf0e12``. The last two RTL changes
 before it came from the first routed passes:
 
-- ``rst_n`` is pipelined (section Clocks and resets), because the top's
+- ``rst_n`` is pipelined (section Clocks, resets and modes), because the top's
   first routed pass missed setup by up to 300 ps on paths from the reset
   pin. It was reviewed as an architecture change (Taffeta-FEP design review,
   section Review of the reset pipeline).
@@ -996,8 +1000,15 @@ top-route-reset) left 847 registers unproved behind 58 that synthesis
 removed or merged. We have not found why the two comparisons differ.
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test, and is listed here with it. The outlines at freeze, which
-join the locked limits, are:
+failing test, and is listed here with it:
+
+- The stream output has a fourth queue entry and the drain five credits
+  (commit ``0d5be38``), because the drain's credit loop is five cycles long.
+  With four credits a frame drained at one beat every two cycles, against
+  the one beat a cycle of section Replica records and drain. A testbench
+  run that drains a frame with ``axis_tready`` at 1 found it.
+
+The outlines at freeze, which join the locked limits, are:
 
 .. list-table::
    :header-rows: 1

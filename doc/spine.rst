@@ -233,26 +233,36 @@ during a stalled sweep, and none while the sweep issues entries.
    :header-rows: 1
 
    * - cycle
-     - beat
+     - beat and credit
    * - D
      - bank read, credit taken
    * - D+1
      - macro output registered beside the macro
    * - D+2
-     - into the stream output register, or its queue when the register is
-       held
+     - into the stream output register at the end of the cycle, or into its
+       queue when the register is held
    * - D+3
      - on ``axis_*`` at the earliest
+   * - D+4
+     - registered ``left`` pulse of the beat taken in D+3, credit returned
+       at the end of the cycle
+   * - D+5
+     - credit free for the next read
 
 ``axis_tdata``, ``axis_tlast`` and ``axis_tvalid`` come straight from the
-output register at the east mouth. Behind it sits a three-entry queue, and
+output register at the east mouth. Behind it sits a four-entry queue, and
 ``axis_tready`` drives only the register's load enable and the queue
-pointers. The drain holds four credits, one for each place, and gets one
-back from a registered pulse when a beat is taken, so the round trip of four
-cycles keeps one beat per cycle flowing. ``axis_tlast`` is set on beat 3 of
-record ``N - 1`` of the frame, with the ``N`` stored for that frame. A
-frame is marked drained when its last read is issued. The decision output
-is built the same way.
+pointers. The drain holds five credits, one for each place in the output
+register and the queue. The credit loop is five cycles long, so five
+credits keep one beat per cycle flowing while ``axis_tready`` is 1.
+``axis_tlast`` is set on beat 3 of record ``N - 1`` of the frame, with the
+``N`` stored for that frame. A frame is marked drained when its last read
+is issued.
+
+The decision output has the same output register with a three-entry queue
+behind it, and the sweep reserves its four places (section Stall). Tried
+pairs are every other entry and entries come one per three-cycle slot, so
+decisions come at most one per six cycles, and four places cover their loop.
 
 Registers
 ---------

@@ -350,7 +350,8 @@ Not tested
 ----------
 
 - The unit bench is outside the repository and does not run in CI. The
-  top-level testbench covers the datapath only at ``SIG_W = 18``.
+  top-level testbench takes ``SIG_W`` from ``fep_pkg``, so it covers the
+  datapath only at the delivered width of 16.
 - The unit bench holds ``scan_en`` at 0 and models the clock gate, so scan
   shift through the datapath is not simulated here. No netlist of the
   datapath was simulated on its own.

@@ -231,6 +231,12 @@ random value.
        the acknowledge falling on both sides. Each offset is tried with a
        read and a write, or with the request held and abandoned.
      - R5
+   * - ``+test=drain``
+     - ten pairs on random replicas with ``N`` of 64, then one
+       ``interval_end`` and nothing behind it, both east links always
+       ready. The frame's 256 beats must leave in 256 consecutive cycles,
+       and the sweep's decision words exactly six cycles apart.
+     -
 
 Quiet probe
 -----------
@@ -363,7 +369,7 @@ behind.
 Results on the RTL
 ------------------
 
-All eleven runs pass on the RTL. In the latest run they took 8.6 s of
+All twelve runs pass on the RTL. In the latest run they took 8.6 s of
 simulation together, and the longest were the single run at 1.7 s and the
 credits run at 1.1 s.
 
@@ -385,6 +391,16 @@ credits run at 1.1 s.
    * - largest total error, as a share of its bound, in the single run
      - 0.17
      - at most 1
+   * - ``drain_cycles``, first beat to last of the drain run's frame
+     - 256
+     - exactly ``4·N`` (256)
+   * - ``decision_spacing``, widest gap between the drain run's decisions
+     - 6
+     - exactly 6
+
+On the RTL before commit ``0d5be38`` the drain run fails with ``frame of
+256 beats took 508 cycles from first beat to last, expected 256``, since
+the drain then left four idle cycles after every record.
 
 The core reset checks were also run on two copies of the RTL with the reset
 pipeline changed. Each time the three reset runs failed and the other eight
@@ -498,12 +514,13 @@ Not covered
 - Scan shift and the scan chains. A separate simulation covers them.
 - Unknown values on outputs after reset. The bench runs two-state; the
   four-state check after reset is a separate script.
-- Writes of ``N`` outside 2 to 64 and of ``CTRL`` bits other than ``run``,
-  whose outcome the specification leaves open.
+- Writes of ``N`` outside 2 to 64 and of ``CTRL`` bits other than ``run``.
 - ``DROPPED`` saturation, which needs 2³² dropped pairs.
 - The contents of unused ``STATUS`` and ``NREP`` bits.
-- The exact cycle of the first credit after reset beyond its lower bound,
-  because the specification gives it only approximately.
+- The exact edges of the six initial credits. The bench checks only their
+  lower bound.
+- The drain's rate while pairs are dispatched. Only the drain run times it,
+  with the engine otherwise idle.
 - A core reset that starts on time but ends late. The outputs stay at their
   reset values after a reset in any case and the sender holds no credit
   then, so only a register access at the edge of its window could show it.

@@ -99,7 +99,7 @@ Closed:
   full sign-off run.
 - Integration notes for the chip team: [doc/integration.rst](doc/integration.rst).
 - RTL of both levels in [rtl/](rtl/), with macro models in [macros/](macros/).
-- Reference model and self-checking testbench in [tb/](tb/), eleven runs.
+- Reference model and self-checking testbench in [tb/](tb/), twelve runs.
 - Constraints of both levels and modes in [constraints/](constraints/), and
   the second stepping's additions.
 - Both steppings at both levels, from one `make signoff` in a clean
