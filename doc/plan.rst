@@ -1005,8 +1005,8 @@ failing test, and is listed here with it:
 - The stream output has a fourth queue entry and the drain five credits
   (commit ``0d5be38``), because the drain's credit loop is five cycles long.
   With four credits a frame drained at one beat every two cycles, against
-  the one beat a cycle of section Replica records and drain. A testbench
-  run that drains a frame with ``axis_tready`` at 1 found it.
+  the one beat a cycle of section Replica records and drain. The bench's
+  drain run fails without it.
 
 The outlines at freeze, which join the locked limits, are:
 
