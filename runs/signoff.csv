@@ -1,5 +1,7 @@
 name,figure,value
 fep_engine,bench_credit_latency,5
+fep_engine,bench_decision_spacing,6
+fep_engine,bench_drain_cycles,256
 fep_engine,bench_interval_end_cycles,246
 fep_engine,bench_pairs_per_kcycle,1000
 fep_engine,cell_area_um2,4490.68
@@ -16,6 +18,8 @@ fep_engine,synth_cells,25776
 fep_engine,timed_endpoints,16670
 fep_engine,wire_length_um,280493
 fep_engine-eco,bench_credit_latency,5
+fep_engine-eco,bench_decision_spacing,6
+fep_engine-eco,bench_drain_cycles,256
 fep_engine-eco,bench_interval_end_cycles,246
 fep_engine-eco,bench_pairs_per_kcycle,1000
 fep_engine-eco,cell_area_um2,4523.23
