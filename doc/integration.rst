@@ -403,7 +403,14 @@ clean checkout at that commit, signs off both steppings at the tile and the
 top under the release bars, builds the hand-off views of both, and passes
 every one of the project's own scripts, flat timing across both levels
 included. The views described here are those that run's ``make handoff``
-built. A rebuild of that commit gives the same tile and the same top
+built, with two exceptions. Release 1.0's ``func`` constraints and timing
+models of both levels were written with ``scan_en`` free and a setup false
+path from it, where sign-off reads ``set_case_analysis 0``; a build from
+``587e22f`` on writes them as sign-off reads them. Release 1.0's Bennett
+stream drains at one beat every two cycles (four beats, then four idle
+cycles), and the RTL of ``0d5be38`` on drains at one beat a cycle. The top
+of that RTL has no signed-off layout yet (run record make signoff over
+both steppings, section Run release-9). A rebuild of that commit gives the same tile and the same top
 through global routing (run record Top through placement, section
 Repeatability of the top's placement); the top's detailed route, route
 repair and ECO were not run twice.

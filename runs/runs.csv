@@ -58,3 +58,7 @@ release-8-tile,fep_tile,84309b8,16,GDS and full sign-off under the release bars 
 release-8-tile-eco,fep_tile,84309b8,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 121.3 ps at SS,+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
 release-8-top,fep_engine,84309b8,16,GDS and route repair from the repeatable placement and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+16.8 (SS),0,+6.5 (FF),0,0,33125,4490.7,78.6,0.87,make_signoff.rst
 release-8-top-eco,fep_engine,84309b8,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); worst data net 125.4 ps at SS,+10.8 (SS),0,+5.0 (FF; 10 ps hold uncertainty),0,0,33342,4523.2,78.7,,make_signoff.rst
+release-9-tile,fep_tile,587e22f,16,GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same tile as release-8,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
+release-9-tile-eco,fep_tile,587e22f,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
+release-9-top,fep_engine,587e22f,16,"GDS, route repair and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL: 37 nets of the pair link's west mouth routed about 450 um around the north-west tile, transition 2.19 ns)",-969.1 (SS),-16150 (SS),+7.0 (FF),0,0,33616,4537.1,78.7,,make_signoff.rst
+release-9-top-eco,fep_engine,587e22f,16,"second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL: five nets of the pair link's mouth still routed around the north-west tile, transition 1.59 ns)",-298.2 (SS),-298.2 (SS),+7.8 (FF; 10 ps hold uncertainty),0,0,33870,4575.4,78.7,,make_signoff.rst

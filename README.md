@@ -17,49 +17,69 @@ spine between them with the frame banks at its ends, and the pair link and
 the output links crossing the west and east channels. The routed tile is in
 [doc/images/fep_tile_route.png](doc/images/fep_tile_route.png).
 
-**Release 1.0 is commit `84309b8`** (section Release 1.0). Run release-8,
-one `make signoff` in a clean clone at that commit on 2026-12-25 and 26
+**Release 1.0 is commit `84309b8`** (section Release 1.0), the last
+layout that is signed off. Run release-8, one `make signoff` in a clean
+clone at that commit on 2026-12-25 and 26
 ([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-8),
 gives SIGNOFF PASS under the release bars (`signoff run --release`) for
 both steppings at `fep_tile` and at `fep_engine`, builds the hand-off views
-of both, and passes every one of the project's own scripts in the run,
-each fault run failing as it must. signoff/pending holds no row. From this
-commit a rebuild repeats the top's placement, clock tree and global route,
-as it did the tile's whole flow.
+of both, and passes every one of the project's own scripts in the run.
+Release 1.0 has three faults, mended in the commits after it but not yet
+in a signed-off layout of the top:
 
-State by level and stepping, all from run release-8:
+- its Bennett stream drains at one beat every two cycles, where the
+  specification asks for one beat a cycle (mended in the RTL at `0d5be38`,
+  and caught by the bench's drain run);
+- its hand-off constraints and timing models of both levels were written
+  with `scan_en` free, not with the constraints that sign-off read
+  (mended in the flow at `587e22f`);
+- its `make signoff` ended with exit 0 whatever a step returned (mended at
+  `ed1511e`: the target now fails when a step failed or is missing).
+
+Run release-9, `make signoff` in a clean clone at `587e22f` on 2026-12-26
+([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-9),
+signed off both steppings of `fep_tile` again with release-8's figures,
+but the new top failed sign-off: the route repair's new route took 37
+nets of the pair link's mouth around the north-west tile, about 450 µm
+each, which gives 2.19 ns of transition and -969 ps of setup at SS on
+`u_link_rx`. The row is in [signoff/pending](signoff/pending).
+
+State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS: setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps |
-| `fep_engine` | SIGNOFF PASS: setup +16.8 ps (SS), hold +6.5 ps (FF) | SIGNOFF PASS: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps |
+| `fep_tile` | SIGNOFF PASS in release-8 and again in release-9: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS in release-8 and release-9: setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps (release-8) |
+| `fep_engine` | SIGNOFF PASS in release-8 (half-rate drain): setup +16.8 ps (SS), hold +6.5 ps (FF). SIGNOFF FAIL in release-9 (mended RTL): transition and setup on the pair link's mouth | SIGNOFF PASS in release-8: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps. SIGNOFF FAIL in release-9: five nets of the pair link's mouth still routed around the tile after the ECO's route, transition 1.59 ns and setup -298 ps at SS |
 
-RTL freeze is at commit `1bf0e12`. Earlier runs are kept in
-[runs/make_signoff.rst](runs/make_signoff.rst): release-4 (`fcae8dc`, the
-first declaration of release 1.0) passed sign-off everywhere but its reset
-check clashed with its own fault run; release-5 (`2698ef7`) missed the
-top's setup by 3.4 ps on the pair link and its second stepping's data-net
-bar on one net; release-6 (`4203547`) stopped on a race between two of its
-own steps; release-7 (`a05484d`, the second declaration of release 1.0)
-passed everywhere, but a rebuild of its commit gives another top, since
-the top's placement did not repeat. Each is fixed in the flow of
-`84309b8`.
+RTL freeze is at commit `1bf0e12`, and one RTL change follows it, the
+drain's fifth place at `0d5be38` (specification, section RTL freeze).
+Earlier runs are kept in [runs/make_signoff.rst](runs/make_signoff.rst):
+release-4 (`fcae8dc`, the first declaration of release 1.0) passed
+sign-off everywhere but its reset check clashed with its own fault run;
+release-5 (`2698ef7`) missed the top's setup by 3.4 ps on the pair link
+and its second stepping's data-net bar on one net; release-6 (`4203547`)
+stopped on a race between two of its own steps; release-7 (`a05484d`, the
+second declaration of release 1.0) passed everywhere, but a rebuild of its
+commit gives another top, since the top's placement did not repeat.
 
 ## Targets and results
 
-Figures come from run release-8 (commit `84309b8`) unless a row names
-another run; [runs/runs.csv](runs/runs.csv) lists every run and
+Figures come from run release-8 (commit `84309b8`, release 1.0) unless a
+row names another run; [runs/runs.csv](runs/runs.csv) lists every run and
 [runs/signoff.csv](runs/signoff.csv) holds the recorded sign-off figures
 (the top's from release-8's recording runs, the tile's from earlier
-recording runs of the same tile). All runs have the RTL of `1bf0e12`. The
-SRAMs have typical-only Liberty with a 10% derate, so every timing figure
-through them is an estimate.
+recording runs of the same tile, and the drain run's from bench-only
+recording runs at `03acdf8`). Release-8 has the RTL of `1bf0e12`, with the
+half-rate drain, and release-9 that of `0d5be38`. The SRAMs have
+typical-only Liberty with a 10% derate, so every timing figure through
+them is an estimate.
 
 | target | specification | first stepping | second stepping | run |
 |---|---|---|---|---|
-| throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | release-8 sign-off (bench), `make function` |
-| interval end | at most 320 cycles | 246 | same RTL | release-8 sign-off (bench) |
-| credit latency outside backpressure | at most 5 cycles | 5 | same RTL | release-8 sign-off (bench) |
+| throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | release-8 and release-9 sign-off (bench); `make function` at `03acdf8` |
+| interval end | at most 320 cycles | 246 | same RTL | release-8 and release-9 sign-off (bench); `make function` at `03acdf8` |
+| credit latency outside backpressure | at most 5 cycles | 5 | same RTL | release-8 and release-9 sign-off (bench); `make function` at `03acdf8` |
+| Bennett stream drain | one beat a cycle | 256 beats in 256 cycles at `N` = 64 on the RTL of `0d5be38`; 508 cycles on release 1.0's RTL | same RTL | `make function` at `03acdf8`, bench drain run |
 | bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-8 sign-off |
 | coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-8 sign-off |
 | mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-8 sign-off, [runs/mutants.rst](runs/mutants.rst) |
@@ -87,7 +107,7 @@ through them is an estimate.
 | no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-8, `make reset-x reset-x-fault` |
 | `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.19 ns at SS, 18,744 of 18,744 enables timed; the fault runs fail as they must | setup +7.23 ns at SS, all 18,744 enables timed | release-8, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
 | scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops and the top's 21 chains, one capture each at the shift rate; the fault runs fail as they must | | release-8, `make scan-shift scan-shift-fault` |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8 |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s; release-9 (`587e22f`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations, the run ended by hand during the own scripts, after two steps had recorded exit 2 ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8, release-9 |
 
 ## What is closed and what is open
 
@@ -102,8 +122,8 @@ Closed:
 - Reference model and self-checking testbench in [tb/](tb/), twelve runs.
 - Constraints of both levels and modes in [constraints/](constraints/), and
   the second stepping's additions.
-- Both steppings at both levels, from one `make signoff` in a clean
-  checkout at one commit (release-8, `84309b8`): SIGNOFF PASS under the
+- Both steppings at both levels of release 1.0's RTL, from one `make
+  signoff` in a clean checkout at one commit (release-8, `84309b8`): SIGNOFF PASS under the
   release bars at `fep_tile` and `fep_engine` in each stepping, hand-off
   views of both, and every own script passing in the run (four-state
   reset, scan shift, flat timing in both modes at SS and FF, `scan_en` by
@@ -121,14 +141,41 @@ Closed:
   ([runs/top_place.rst](runs/top_place.rst), section Repeatability of the
   top's placement).
 - The project's own scripts, each with a fault run that must fail.
+- The drain at one beat a cycle in the RTL (`0d5be38`), with the bench's
+  drain run, which fails on release 1.0's RTL (508 cycles for a frame of
+  256 beats) and passes on the mended one (256 cycles).
+- `make signoff` fails when any step recorded in
+  `build/signoff-times.txt` failed or is missing (`ed1511e`); the check
+  fails on a faulty record in `make ci` (`make signoff-status-fault`).
+- Hand-off constraints and timing models of both levels written from the
+  constraints that sign-off reads, with `scan_en` at 0 in `func`
+  (`587e22f`); the scripts that write them stop if the flow's
+  `FEP_SCAN_FREE` is set.
 
-Open: nothing is listed in [signoff/pending](signoff/pending).
+Open, in [signoff/pending](signoff/pending):
+
+- A signed-off top of the mended RTL. In run release-9 the first
+  stepping's route repair rerouted every signal net, and 37 nets at the
+  pair link's west mouth came out about 450 µm long around the north-west
+  tile (`u_link_rx/_090_`: 3.3 µm before the repair, 471 µm after), so
+  sign-off failed on transition (2.19 ns) and setup (-969 ps at SS).
+  The second stepping's ECO routed 32 of them back into the channel, but five kept their loop (transition 1.59 ns, setup -298 ps on `pair_data[42]`). Nothing checks the new route's wire lengths before sign-off.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
 `make check-data-slew` measures it at each level and corner.
 
 Weaknesses found and not fixed:
+
+- The route repair and the ECO reroute every signal net from guides, and
+  nothing in the flow compares a net's new route with its old length or
+  its pins' box, so a detour is first seen by sign-off (run release-9).
+- The tile's timing models are now written with `scan_en` at 0, so they
+  carry no arcs from `scan_en`. At the top, the paths from `scan_en` into
+  the tiles are timed only by the flat check of the scan test protocol
+  (`make flat-timing-scan-en`).
+- The drain's rate is timed only with the engine otherwise idle (the
+  bench's drain run), not while pairs are dispatched.
 
 - Thin margins in release-8: flat hold at FF is +1.3 ps (first stepping)
   and +0.8 ps (second), against +6.5 ps and +5.0 ps in the top's own runs,
@@ -186,7 +233,7 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run on every landing: the four-state reset check and its fault run, bench, coverage and mutants of both levels, `fep_tile` through placement, `signoff --early` on both levels, and the floorplan and scan check with its fault copy |
+| `make ci` | the test command, run on every landing: the four-state reset check and its fault run, the step-status check's fault run, bench, coverage and mutants of both levels, `fep_tile` through placement, `signoff --early` on both levels, and the floorplan and scan check with its fault copy |
 | `make function` | bench, coverage and mutants of `fep_engine` |
 | `make function-tile` | the same for `fep_tile`, tested where it stands |
 | `make tile-place` | `fep_tile` through placement, under `build/fep_tile` |
@@ -203,6 +250,7 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 | `make checks scan-shift` | the project's own checks on the final databases and netlists |
 | `make flat-timing flat-timing-eco` | both levels timed flat in both modes at SS and FF, first and second stepping |
 | `make flat-timing-scan-en flat-timing-scan-en-eco` | the paths from `scan_en`, timed flat by the scan test protocol |
+| `make signoff-status` | fails unless every step of `make signoff` is recorded once in `build/signoff-times.txt` with exit 0; `make signoff` ends with it |
 | `make project-checks` | every own check and its fault run on a finished build, as `make signoff` runs them |
 
 Each flow stage keeps a hash of its inputs beside its database and is redone
@@ -221,6 +269,12 @@ project's own scripts with their fault runs
 Its recorded figures are in [runs/signoff.csv](runs/signoff.csv): the
 top's rows from release-8's recording runs, and the tile's from earlier
 recording runs of the same tile, whose figures release-8 repeated.
+
+Release 1.0 drains the Bennett stream at one beat every two cycles, its
+hand-off constraints and timing models were written with `scan_en` free,
+and its `make signoff` reported exit 0 whatever a step returned. The RTL,
+flow and constraints from `0d5be38` to `587e22f` mend these, and their top
+has no signed-off layout yet (section What is closed and what is open).
 
 Release 1.0 was first declared at `fcae8dc` (run release-4), whose run
 failed the reset check from a clash with its own fault run, and then at
