@@ -4,7 +4,7 @@
 # flow variant of its own, whose final report and GDS are the flow's.
 # The stages' settings in this file (the clock-pin bar, the variants' extra
 # arguments) are inputs too, so the file is hashed with the scripts.
-ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_extract.tcl flow/eco.mk
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/detours.tcl flow/eco.mk
 
 # Arguments: level, ORFS call, variant results, variant logs, config, start
 # database folder, constraints, further inputs.

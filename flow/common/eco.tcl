@@ -512,11 +512,10 @@ foreach inst $locked_insts {
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, resized or moved cell gets new guides from the
-# incremental global route. The router, started afresh on a routed database,
-# stopped at 350 spacing markers between the clock tree's wires, which carry
-# a double-spacing rule, and the rails; so every signal net loses its wires,
-# keeps its guides, and is routed again as in the flow's own route.
+# The router, started afresh on a routed database, stopped at 350 spacing
+# markers between the clock tree's wires, which carry a double-spacing rule,
+# and the rails; so every net loses its wires and is routed again, global
+# route first, as in the flow's own route.
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -556,6 +555,43 @@ foreach net [$block getNets] {
 }
 utl::report "$routed_nets nets lose their wires"
 
+# GLOBAL ROUTE
+# The guides of every net come from a global route of the whole design with
+# the flow's arguments, layer adjustment and clock layers, not from the incremental
+# route of the changed nets alone. In run release-9 the incremental route of
+# the top's 1,355 changed nets gave 34 of the pair link's nets at its west
+# mouth guides around the north-west tile, 218 to 232 um outside the box of
+# their pins, and the detailed route followed them (u_link_rx/_090_: 3.3 um
+# before the repair, 471.5 um after). The global route of every net on the
+# same repaired placement ended with no overflow and no net more than 9.7 um
+# outside its pins' box (runs/make_signoff.rst, section Detours of the
+# route repair).
+source flow/common/detours.tcl
+source $::env(FASTROUTE_TCL)
+if {![env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  error "ECO: GLOBAL_ROUTE_ARGS, the flow's global route arguments, is not set"
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# A net whose guides reach more than 20 um outside its pins' box stops the
+# stage before the detailed route. On the routed top before the repair the
+# farthest reached 9.4 um, after the full global route of the repair 9.7 um,
+# and the detoured guides of run release-9 218 um and more.
+proc stop_on_detours {kind found} {
+  if {[llength $found] == 0} {
+    return
+  }
+  set report $::env(REPORTS_DIR)/6_eco_detours.rpt
+  set channel [open $report w]
+  foreach row $found {
+    puts $channel "$kind $row"
+  }
+  close $channel
+  write_db $::env(RESULTS_DIR)/6_eco_detours.odb
+  error "ECO: [llength $found] nets detour in the $kind route, listed in $report"
+}
+stop_on_detours global [guide_detours 20]
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
     DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
@@ -591,6 +627,13 @@ for {set attempt 1} {1} {incr attempt} {
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
+
+# A routed net longer than twice the half perimeter of its pins' box plus
+# 50 um stops the stage. On the routed top before the repair the most any
+# net exceeded twice its half perimeter by was 28.9 um (u_queue/net5680,
+# 42 pins); the detoured nets of run release-9 exceeded it by 417 um and
+# more.
+stop_on_detours detailed [route_detours 50 $::env(REPORTS_DIR)/6_eco_wire_length.csv]
 
 # FILL
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
