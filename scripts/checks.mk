@@ -33,11 +33,13 @@ define expect_fault
 endef
 
 .PHONY: checks checks-fault check-slvt check-slvt-fault check-outline check-outline-fault \
-  check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault check-ir-total check-ir-total-fault
+  check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault check-ir-total check-ir-total-fault \
+  check-detours check-detours-fault
 
-checks: check-slvt check-outline check-clock-tree check-hold-share check-ir-total
+checks: check-slvt check-outline check-clock-tree check-hold-share check-ir-total check-detours
 
-checks-fault: check-slvt-fault check-outline-fault check-clock-tree-fault check-hold-share-fault check-ir-total-fault
+checks-fault: check-slvt-fault check-outline-fault check-clock-tree-fault check-hold-share-fault check-ir-total-fault \
+  check-detours-fault
 
 # SLVT SHARE
 check-slvt:
@@ -109,3 +111,26 @@ check-ir-total-fault:
 	python3 scripts/ir_total_fault.py $(CHECK_ENGINE_REPORT) fep_engine 2.0 $(CHECK_WORK)/fault/ir_fep_engine.json
 	$(call expect_fault,CHECK_TILE_REPORT=$(CHECK_WORK)/fault/ir_fep_tile.json CHECK_ENGINE_REPORT=$(CHECK_WORK)/fault/ir_fep_engine.json \
 	  $(CHECK_OPENROAD) scripts/check_ir_total.tcl,ir_total,^worst rail .* FAIL)
+
+# DETOURS
+# The routed databases that the flow's own route did not make: the repair's
+# and the ECOs'. Their stages stop on a detour; this reads the delivered
+# databases again. Every database runs.
+CHECK_DETOUR_DB ?= build/fep_tile/results/asap7/fep_tile/eco/6_final.odb $(CHECK_ENGINE_DB) \
+  build/fep_engine/results/asap7/fep_engine/eco/6_final.odb
+
+check-detours:
+	@mkdir -p $(CHECK_WORK)
+	@status=0; n=0; \
+	for db in $(CHECK_DETOUR_DB); do \
+	  n=$$((n + 1)); \
+	  CHECK_DB=$$db CHECK_LENGTHS=$(CHECK_WORK)/wire_length_$$n.csv $(CHECK_OPENROAD) scripts/check_detours.tcl || status=1; \
+	done; exit $$status
+
+check-detours-fault:
+	@mkdir -p $(CHECK_WORK)/fault
+	CHECK_DB=$(CHECK_ENGINE_DB) FAULT_DB=$(CHECK_WORK)/fault/detours.odb $(CHECK_OPENROAD) scripts/detours_fault.tcl
+	$(call expect_fault,CHECK_DB=$(CHECK_WORK)/fault/detours.odb CHECK_LENGTHS=$(CHECK_WORK)/fault/wire_length.csv \
+	  $(CHECK_OPENROAD) scripts/check_detours.tcl,detours,^FAIL detailed route pair_data\[0\] )
+	@grep -q '^FAIL global route pair_data\[0\] ' $(CHECK_WORK)/fault/detours.log || \
+	  { echo "detours check missed the planted guide"; exit 1; }

@@ -4,6 +4,17 @@
 # nets only by their placement, so a detour reaches sign-off unseen unless
 # the stage itself stops on it.
 
+# LIMITS
+# On the routed top before the route repair of run release-9, no net's
+# guides reached more than 9.4 um outside its pins' box, and no net's routed
+# length exceeded twice its half perimeter by more than 28.9 um
+# (u_queue/net5680, 42 pins); after the full global route of the repaired
+# placement the farthest guide reached 9.7 um. The detoured nets of that
+# run's repair reached 218 um and more outside their pins' box and exceeded
+# twice their half perimeter by 417 um and more.
+set ::detour_guide_limit 20
+set ::detour_route_limit 50
+
 # Global route: nets whose guides reach more than limit um, summed over the
 # four sides, outside the box of their pins. Returns {name extension} pairs.
 proc guide_detours {limit} {

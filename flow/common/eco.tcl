@@ -573,10 +573,8 @@ if {![env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
 }
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# A net whose guides reach more than 20 um outside its pins' box stops the
-# stage before the detailed route. On the routed top before the repair the
-# farthest reached 9.4 um, after the full global route of the repair 9.7 um,
-# and the detoured guides of run release-9 218 um and more.
+# A net whose guides reach far outside its pins' box stops the stage before
+# the detailed route (flow/common/detours.tcl, LIMITS).
 proc stop_on_detours {kind found} {
   if {[llength $found] == 0} {
     return
@@ -590,7 +588,7 @@ proc stop_on_detours {kind found} {
   write_db $::env(RESULTS_DIR)/6_eco_detours.odb
   error "ECO: [llength $found] nets detour in the $kind route, listed in $report"
 }
-stop_on_detours global [guide_detours 20]
+stop_on_detours global [guide_detours $::detour_guide_limit]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
@@ -628,12 +626,9 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 
-# A routed net longer than twice the half perimeter of its pins' box plus
-# 50 um stops the stage. On the routed top before the repair the most any
-# net exceeded twice its half perimeter by was 28.9 um (u_queue/net5680,
-# 42 pins); the detoured nets of run release-9 exceeded it by 417 um and
-# more.
-stop_on_detours detailed [route_detours 50 $::env(REPORTS_DIR)/6_eco_wire_length.csv]
+# A routed net much longer than the half perimeter of its pins' box stops
+# the stage (flow/common/detours.tcl, LIMITS).
+stop_on_detours detailed [route_detours $::detour_route_limit $::env(REPORTS_DIR)/6_eco_wire_length.csv]
 
 # FILL
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
