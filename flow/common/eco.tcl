@@ -560,12 +560,12 @@ utl::report "$routed_nets nets lose their wires"
 # the flow's arguments, layer adjustment and clock layers, not from the incremental
 # route of the changed nets alone. In run release-9 the incremental route of
 # the top's 1,355 changed nets gave 34 of the pair link's nets at its west
-# mouth guides around the north-west tile, 218 to 232 um outside the box of
-# their pins, and the detailed route followed them (u_link_rx/_090_: 3.3 um
-# before the repair, 471.5 um after). The global route of every net on the
-# same repaired placement ended with no overflow and no net more than 9.7 um
-# outside its pins' box (runs/make_signoff.rst, section Detours of the
-# route repair).
+# mouth guides round one of the two west tiles, 218 to 232 um outside the
+# box of their pins, and the detailed route followed them (u_link_rx/_090_:
+# 3.3 um before the repair, 471.5 um after). The global route of every net
+# on the same repaired placement ended with no overflow and no net more than
+# 9.7 um outside its pins' box (run record make signoff over both
+# steppings, section Detours of the route repair).
 source flow/common/detours.tcl
 source $::env(FASTROUTE_TCL)
 if {![env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
