@@ -151,6 +151,15 @@ Closed:
   constraints that sign-off reads, with `scan_en` at 0 in `func`
   (`587e22f`); the scripts that write them stop if the flow's
   `FEP_SCAN_FREE` is set.
+- The route repair's and the ECO's new route no longer detours: from
+  `f9faeb1` both take their guides from a global route of every net with
+  the flow's arguments, where the incremental route of the changed nets
+  had sent 34 of the pair link's nets round a west tile in run release-9.
+  The stage stops on a net whose guides reach over 20 µm outside its
+  pins' box or whose routed length exceeds twice its half perimeter plus
+  50 µm, and `make check-detours` reads the delivered databases with the
+  same limits, with a fault run (run record make signoff over both
+  steppings, section Detours of the route repair).
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -159,7 +168,7 @@ Open, in [signoff/pending](signoff/pending):
   pair link's west mouth came out about 450 µm long around the north-west
   tile (`u_link_rx/_090_`: 3.3 µm before the repair, 471 µm after), so
   sign-off failed on transition (2.19 ns) and setup (-969 ps at SS).
-  The second stepping's ECO routed 32 of them back into the channel, but five kept their loop (transition 1.59 ns, setup -298 ps on `pair_data[42]`). Nothing checks the new route's wire lengths before sign-off.
+  The second stepping's ECO routed 32 of them back into the channel, but five kept their loop (transition 1.59 ns, setup -298 ps on `pair_data[42]`). The repair and the ECO now take a global route of every net and stop on a detour (above); no release run has yet been made with them.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
@@ -167,9 +176,10 @@ express without binding the frozen clock tree, so the project's own
 
 Weaknesses found and not fixed:
 
-- The route repair and the ECO reroute every signal net from guides, and
-  nothing in the flow compares a net's new route with its old length or
-  its pins' box, so a detour is first seen by sign-off (run release-9).
+- The route repair and the ECO now take a new global route of every net,
+  so every net's route may move, not only those of the changed cells; the
+  new route's timing is judged by sign-off and by the flow's own check
+  (`make engine-repair-check`), not by the repair's estimate.
 - The tile's timing models are now written with `scan_en` at 0, so they
   carry no arcs from `scan_en`. At the top, the paths from `scan_en` into
   the tiles are timed only by the flat check of the scan test protocol
@@ -247,7 +257,7 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 | `make eco-checks eco-checks-fault` | the second stepping's own checks: cells added and moved, flops added, hold-buffer share and data-net transitions |
 | `make engine-repair-check` | the flow's own timing of the repaired top, to compare with sign-off |
 | `make size-table` | the size tables of the specification from the netlists |
-| `make checks scan-shift` | the project's own checks on the final databases and netlists |
+| `make checks scan-shift` | the project's own checks on the final databases and netlists, detours of the routed databases among them |
 | `make flat-timing flat-timing-eco` | both levels timed flat in both modes at SS and FF, first and second stepping |
 | `make flat-timing-scan-en flat-timing-scan-en-eco` | the paths from `scan_en`, timed flat by the scan test protocol |
 | `make signoff-status` | fails unless every step of `make signoff` is recorded once in `build/signoff-times.txt` with exit 0; `make signoff` ends with it |
