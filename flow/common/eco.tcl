@@ -512,10 +512,11 @@ foreach inst $locked_insts {
 check_placement -verbose
 
 # REROUTE
-# The router, started afresh on a routed database, stopped at 350 spacing
-# markers between the clock tree's wires, which carry a double-spacing rule,
-# and the rails; so every net loses its wires and is routed again, global
-# route first, as in the flow's own route.
+# Every net on a new, resized or moved cell gets new guides from the
+# incremental global route. The router, started afresh on a routed database,
+# stopped at 350 spacing markers between the clock tree's wires, which carry
+# a double-spacing rule, and the rails; so every net loses its wires and is
+# routed again from its guides, as in the flow's own route.
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -546,35 +547,28 @@ foreach inst $changed_insts {
 utl::report [format "%d cells changed (%d moved without a new master), %d nets rerouted" \
   [llength $changed_insts] $moved [dict size $touched]]
 global_route -end_incremental
-set routed_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr routed_nets
-  }
-}
-utl::report "$routed_nets nets lose their wires"
 
 # GLOBAL ROUTE
-# The guides of every net come from a global route of the whole design with
-# the flow's arguments, layer adjustment and clock layers, not from the incremental
-# route of the changed nets alone. In run release-9 the incremental route of
-# the top's 1,355 changed nets gave 34 of the pair link's nets at its west
-# mouth guides round one of the two west tiles, 218 to 232 um outside the
-# box of their pins, and the detailed route followed them (u_link_rx/_090_:
-# 3.3 um before the repair, 471.5 um after). The global route of every net
-# on the same repaired placement ended with no overflow and no net more than
-# 9.7 um outside its pins' box (run record make signoff over both
-# steppings, section Detours of the route repair).
+# The changed nets take their guides from the incremental global route and
+# every other net keeps its own, so that the new route follows the start's.
+# Where the incremental route sends a net far outside its pins' box, every
+# net takes its guides from a global route of the whole design instead, with
+# the flow's arguments, layer adjustment and clock layers.
+#
+# In run release-9 the incremental route of the top's 1,355 changed nets in
+# the route repair gave 34 of the pair link's nets at its west mouth guides
+# round one of the two west tiles, 218 to 232 um outside the box of their
+# pins, and the detailed route followed them (u_link_rx/_090_: 3.3 um before
+# the repair, 471.5 um after). The global route of every net on the same
+# repaired placement ended with no overflow and no net more than 9.7 um
+# outside its pins' box. In run release-10, which took that route in the
+# second stepping's ECO as well, where the incremental route had been
+# enough, the ECO's estimate of setup +11.2 ps at SS became -34.7 ps at
+# sign-off on the frame banks' write data: a new route of every net moves
+# every net's timing, not only the changed nets' (run record make signoff
+# over both steppings, sections Detours of the route repair and Run
+# release-10).
 source flow/common/detours.tcl
-source $::env(FASTROUTE_TCL)
-if {![env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-  error "ECO: GLOBAL_ROUTE_ARGS, the flow's global route arguments, is not set"
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# A net whose guides reach far outside its pins' box stops the stage before
-# the detailed route (flow/common/detours.tcl, LIMITS).
 proc stop_on_detours {kind found} {
   if {[llength $found] == 0} {
     return
@@ -588,7 +582,29 @@ proc stop_on_detours {kind found} {
   write_db $::env(RESULTS_DIR)/6_eco_detours.odb
   error "ECO: [llength $found] nets detour in the $kind route, listed in $report"
 }
-stop_on_detours global [guide_detours $::detour_guide_limit]
+set detoured [guide_detours $::detour_guide_limit]
+
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed_nets
+  }
+}
+utl::report "$routed_nets nets lose their wires"
+
+if {[llength $detoured]} {
+  utl::report [format "incremental global route: %d nets detour, so every net is routed again globally" \
+    [llength $detoured]]
+  source $::env(FASTROUTE_TCL)
+  if {![env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    error "ECO: GLOBAL_ROUTE_ARGS, the flow's global route arguments, is not set"
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  # A net whose guides still reach far outside its pins' box stops the
+  # stage before the detailed route (flow/common/detours.tcl, LIMITS).
+  stop_on_detours global [guide_detours $::detour_guide_limit]
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
