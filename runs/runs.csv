@@ -62,3 +62,10 @@ release-9-tile,fep_tile,587e22f,16,GDS and full sign-off under the release bars 
 release-9-tile-eco,fep_tile,587e22f,16,second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
 release-9-top,fep_engine,587e22f,16,"GDS, route repair and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL: 37 nets of the pair link's west mouth routed about 450 um around the north-west tile, transition 2.19 ns)",-969.1 (SS),-16150 (SS),+7.0 (FF),0,0,33616,4537.1,78.7,,make_signoff.rst
 release-9-top-eco,fep_engine,587e22f,16,"second stepping: ECO to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL: five nets of the pair link's mouth still routed around the north-west tile, transition 1.59 ns)",-298.2 (SS),-298.2 (SS),+7.8 (FF; 10 ps hold uncertainty),0,0,33870,4575.4,78.7,,make_signoff.rst
+repair-replay-incremental,fep_engine,587e22f,16,"route repair of release-9's top cut after its incremental global route (4 threads): 34 nets' guides 218 to 232 um outside their pins' box",,,,,,,,,,make_signoff.rst
+repair-replay-full,fep_engine,f9faeb1,16,"the same cut with a global route of every net with the flow's arguments: no overflow, farthest guide 9.7 um outside its pins' box",,,,0,,,,,,make_signoff.rst
+repair-fix-1,fep_engine,f9faeb1,16,"route repair with the global route of every net in release-9's build folder: clean route, no detour; the same database as release-10's repair",,,,0,0,33616,,,,make_signoff.rst
+release-10-tile,fep_tile,8f9e404,16,GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same tile as release-8,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
+release-10-tile-eco,fep_tile,8f9e404,16,second stepping: ECO with the global route of every net to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+60.1 (SS),0,+1.7 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
+release-10-top,fep_engine,8f9e404,16,"GDS, route repair with the global route of every net and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL only on release-9's pending rows left in place, every item passed)",+17.9 (SS),0,+3.6 (FF),0,0,33616,4537.1,78.7,,make_signoff.rst
+release-10-top-eco,fep_engine,8f9e404,16,"second stepping: ECO with the global route of every net to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL: setup on the frame banks' write data)",-34.7 (SS),-72.5 (SS),+0.8 (FF; 10 ps hold uncertainty),0,0,,,,,make_signoff.rst

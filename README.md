@@ -38,18 +38,36 @@ in a signed-off layout of the top:
 
 Run release-9, `make signoff` in a clean clone at `587e22f` on 2026-12-26
 ([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-9),
-signed off both steppings of `fep_tile` again with release-8's figures,
-but the new top failed sign-off: the route repair's new route took 37
-nets of the pair link's mouth around the north-west tile, about 450 µm
-each, which gives 2.19 ns of transition and -969 ps of setup at SS on
-`u_link_rx`. The row is in [signoff/pending](signoff/pending).
+signed off both steppings of `fep_tile` again, but the route repair's new
+route took 34 nets of the pair link's west mouth round a west tile, about
+450 µm each, and the top failed sign-off on transition and setup.
+
+Run release-10, `make signoff` in a clean clone at `8f9e404` on 2026-12-26
+and 27 (section Run release-10 of the same record), took a global route
+of every net in the route repair and the ECO, which has no detour. Every
+check passed on the tile in both steppings and on the top's first
+stepping (setup +17.9 ps at SS, hold +3.6 ps at FF), but the top signed
+off in neither stepping:
+
+- `signoff/pending` still held release-9's rows for the top's transition,
+  slack and record, under which nothing failed any more, and the release
+  bars admit no such row (both top runs);
+- the top's second stepping missed setup at SS by 34.7 ps on the frame
+  banks' write data (`u_dispatch/raw_write[2]` to `g_bank[0]`), where the
+  ECO had estimated +11.2 ps: its new global route of every net moved
+  every net's timing.
+
+After the run the stale rows were removed, and from `2b1deb0` the repair
+and the ECO keep the incremental global route unless one of its nets
+detours, as the repair's does. No release run has been made since.
+The open rows are in [signoff/pending](signoff/pending).
 
 State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS in release-8 and again in release-9: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS in release-8 and release-9: setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps (release-8) |
-| `fep_engine` | SIGNOFF PASS in release-8 (half-rate drain): setup +16.8 ps (SS), hold +6.5 ps (FF). SIGNOFF FAIL in release-9 (mended RTL): transition and setup on the pair link's mouth | SIGNOFF PASS in release-8: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps. SIGNOFF FAIL in release-9: five nets of the pair link's mouth still routed around the tile after the ECO's route, transition 1.59 ns and setup -298 ps at SS |
+| `fep_tile` | SIGNOFF PASS in release-8, release-9 and release-10: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS in release-8 and release-9: setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps (release-8). SIGNOFF PASS in release-10, with the new global route of every net: setup +60.1 ps, hold +1.7 ps (FF) |
+| `fep_engine` | SIGNOFF PASS in release-8 (half-rate drain): setup +16.8 ps (SS), hold +6.5 ps (FF). Release-10 (mended RTL): every check passes, setup +17.9 ps (SS), hold +3.6 ps (FF), but SIGNOFF FAIL on release-9's pending rows left in place | SIGNOFF PASS in release-8: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps. SIGNOFF FAIL in release-10: setup -34.7 ps at SS on the frame banks' write data after the ECO's new global route of every net; hold +0.8 ps (FF) |
 
 RTL freeze is at commit `1bf0e12`, and one RTL change follows it, the
 drain's fifth place at `0d5be38` (specification, section RTL freeze).
@@ -107,7 +125,7 @@ them is an estimate.
 | no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-8, `make reset-x reset-x-fault` |
 | `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.19 ns at SS, 18,744 of 18,744 enables timed; the fault runs fail as they must | setup +7.23 ns at SS, all 18,744 enables timed | release-8, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
 | scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops and the top's 21 chains, one capture each at the shift rate; the fault runs fail as they must | | release-8, `make scan-shift scan-shift-fault` |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s; release-9 (`587e22f`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations, the run ended by hand during the own scripts, after two steps had recorded exit 2 ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8, release-9 |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s; release-9 (`587e22f`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations, the run ended by hand during the own scripts, after two steps had recorded exit 2; release-10 (`8f9e404`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations (stale pending rows; the second stepping's setup), the run ended by hand during the top ECO's sign-off ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8, release-9, release-10 |
 
 ## What is closed and what is open
 
@@ -152,23 +170,27 @@ Closed:
   (`587e22f`); the scripts that write them stop if the flow's
   `FEP_SCAN_FREE` is set.
 - The route repair's and the ECO's new route no longer detours: from
-  `f9faeb1` both take their guides from a global route of every net with
-  the flow's arguments, where the incremental route of the changed nets
-  had sent 34 of the pair link's nets round a west tile in run release-9.
-  The stage stops on a net whose guides reach over 20 µm outside its
-  pins' box or whose routed length exceeds twice its half perimeter plus
-  50 µm, and `make check-detours` reads the delivered databases with the
-  same limits, with a fault run (run record make signoff over both
-  steppings, section Detours of the route repair).
+  `2b1deb0` a stage whose incremental global route sends a net more than
+  20 µm outside its pins' box takes a global route of every net instead
+  (in release-10, taken by every stage, it gave no net over either limit),
+  and the stage stops on a net whose guides still reach that far or whose
+  routed length exceeds twice its half perimeter plus 50 µm;
+  `make check-detours` reads the delivered databases with the same limits,
+  with a fault run (run record make signoff over both steppings, section
+  Detours of the route repair).
 
 Open, in [signoff/pending](signoff/pending):
 
-- A signed-off top of the mended RTL. In run release-9 the first
-  stepping's route repair rerouted every signal net, and 37 nets at the
-  pair link's west mouth came out about 450 µm long around the north-west
-  tile (`u_link_rx/_090_`: 3.3 µm before the repair, 471 µm after), so
-  sign-off failed on transition (2.19 ns) and setup (-969 ps at SS).
-  The second stepping's ECO routed 32 of them back into the channel, but five kept their loop (transition 1.59 ns, setup -298 ps on `pair_data[42]`). The repair and the ECO now take a global route of every net and stop on a detour (above); no release run has yet been made with them.
+- A signed-off top of the mended RTL from one `make signoff`. In run
+  release-10 (`8f9e404`) the top's first stepping passed every check, but
+  its verdict and the second stepping's failed on release-9's pending rows
+  left in `signoff/pending`, and the second stepping missed setup at SS by
+  34.7 ps on the frame banks' write data after the ECO's global route of
+  every net. The stale rows are now removed, and from `2b1deb0` the ECO
+  keeps the incremental global route when it has no detour; that has not
+  been run through the ECO's detailed route and sign-off. The release bars
+  admit no pending row of a configuration, so the ECO top's two rows go
+  before the next release run.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
@@ -176,10 +198,13 @@ express without binding the frozen clock tree, so the project's own
 
 Weaknesses found and not fixed:
 
-- The route repair and the ECO now take a new global route of every net,
-  so every net's route may move, not only those of the changed cells; the
-  new route's timing is judged by sign-off and by the flow's own check
-  (`make engine-repair-check`), not by the repair's estimate.
+- A global route of every net, taken when the incremental one detours,
+  moves every net's timing, not only the changed nets': in release-10,
+  where every stage took it, the top ECO's setup went from +11.2 ps on its
+  estimate to -34.7 ps at sign-off, the tile ECO's hold at FF came out at
+  +1.7 ps (release-8: +4.3 ps), and the top's clock transition at TT at
+  40.0 ps (release-8: 30.2 ps). The repair of the top takes it from
+  `2b1deb0` as in release-10, since its incremental route detours.
 - The tile's timing models are now written with `scan_en` at 0, so they
   carry no arcs from `scan_en`. At the top, the paths from `scan_en` into
   the tiles are timed only by the flat check of the scan test protocol
