@@ -189,8 +189,9 @@ Open, in [signoff/pending](signoff/pending):
   every net. The stale rows are now removed, and from `2b1deb0` the ECO
   keeps the incremental global route when it has no detour; that has not
   been run through the ECO's detailed route and sign-off. The release bars
-  admit no pending row of a configuration, so the ECO top's two rows go
-  before the next release run.
+  admit no pending row of a configuration, so the ECO top's two rows were
+  taken out before the next release run; release-10's miss stays in the
+  run record and in this list until a run passes.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
