@@ -2,6 +2,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_CORES ?= 5
+# The top ECO's sign-off in make signoff, beside at most the first
+# stepping's sign-off and own scripts.
+SIGNOFF_LAST_CORES ?= 9
 
 -include flow/flow.mk
 -include flow/engine.mk
@@ -109,30 +112,44 @@ signoff-tile-eco: tile-eco
 	  status=$$?; tail -3 build/signoff-fep_tile-eco.log; exit $$status
 
 signoff-engine-eco: engine-eco
-	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_SECOND) > build/signoff-fep_engine-eco.log 2>&1; \
+	signoff run signoff/fep_engine_eco.toml -j $(SIGNOFF_LAST_CORES) $(SIGNOFF_SECOND) > build/signoff-fep_engine-eco.log 2>&1; \
 	  status=$$?; tail -3 build/signoff-fep_engine-eco.log; exit $$status
 
-# The project's own scripts, with each one's fault run. The reset check and
-# its fault run build the same simulator, so they run in turn: side by side
-# under make signoff's jobs, one ran the other's half-written build (run
-# release-4).
+# The project's own scripts, with each one's fault run: those of the first
+# stepping, which read the first stepping's sign-off runs and the delivered
+# databases, then those of the second, which read its sign-off runs. The
+# reset check and its fault run build the same simulator, so they run in
+# turn: side by side under make signoff's jobs, one ran the other's
+# half-written build (run release-4).
+.PHONY: project-checks project-checks-first project-checks-second
 project-checks:
 	@status=0; \
-	$(MAKE) -j 1 -k reset-x reset-x-fault || status=1; \
-	$(MAKE) -k scan-shift scan-shift-fault flat-timing flat-timing-fault flat-timing-eco flat-timing-eco-fault \
-	  flat-timing-scan-en flat-timing-scan-en-fault flat-timing-scan-en-eco \
-	  checks checks-fault \
-	  eco-checks eco-checks-fault || status=1; \
+	$(MAKE) --no-print-directory project-checks-first || status=1; \
+	$(MAKE) --no-print-directory project-checks-second || status=1; \
 	exit $$status
+
+project-checks-first:
+	@status=0; \
+	$(MAKE) -j 1 -k reset-x reset-x-fault || status=1; \
+	$(MAKE) -k scan-shift scan-shift-fault flat-timing flat-timing-fault \
+	  flat-timing-scan-en flat-timing-scan-en-fault checks checks-fault || status=1; \
+	exit $$status
+
+project-checks-second:
+	$(MAKE) -k flat-timing-eco flat-timing-eco-fault flat-timing-scan-en-eco eco-checks eco-checks-fault
 
 # Both steppings of every level from a clean checkout to GDS, the hand-off
 # views, the four sign-off runs and the project's own scripts. After the
 # tile, each step starts once the steps that it reads have ended: the tile's
 # sign-off, ECO and ECO sign-off run in turn beside the top's flow; the top's
 # sign-off follows the tile's and runs beside the top's ECO; the top ECO's
-# sign-off follows the tile ECO's; the project's own scripts, which read
-# the sign-off runs' reports and parasitics, come last. A level's sign-off
-# never runs beside another that it reads. Misses do not stop the later steps.
+# sign-off follows the tile ECO's; the project's own scripts read the
+# sign-off runs' reports and parasitics, so the first stepping's run beside
+# the top ECO's sign-off and the second stepping's come last. A level's
+# sign-off never runs beside another that it reads. The top ECO's sign-off
+# is the longest step after the others, and SIGNOFF_LAST_CORES gives it more
+# cores than the sign-off runs that share the machine with a flow. Misses do
+# not stop the later steps.
 # build/signoff-times.txt keeps each step's time and exit, and the target
 # fails when a step failed or is missing from it.
 signoff:
@@ -160,7 +177,7 @@ signoff-status-fault:
 	fi
 
 SIGNOFF_STEPS = engine-repair signoff-tile tile-eco-abstract signoff-tile-eco signoff-engine engine-eco \
-  signoff-engine-eco handoff project-checks
+  signoff-engine-eco handoff project-checks-first project-checks-second
 .PHONY: signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 step-tile-eco-abstract: step-signoff-tile
@@ -169,7 +186,8 @@ step-signoff-engine: step-engine-repair step-signoff-tile
 step-engine-eco: step-engine-repair step-tile-eco-abstract
 step-signoff-engine-eco: step-engine-eco step-signoff-tile-eco
 step-handoff: step-engine-eco
-step-project-checks: step-engine-eco step-signoff-engine step-signoff-engine-eco
+step-project-checks-first: step-engine-eco step-signoff-engine
+step-project-checks-second: step-project-checks-first step-signoff-engine-eco
 $(addprefix step-,$(SIGNOFF_STEPS)):
 	-@$(MAKE) --no-print-directory timed-$(patsubst step-%,%,$@)
 

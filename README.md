@@ -278,7 +278,7 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 | `make tile-final engine-repair` | the first stepping of each level to GDS; the top reads the tile's views and ends with its route repair on the routed database |
 | `make tile-eco engine-eco` | the second stepping: the ECO stage on each level's first-stepping database |
 | `make handoff` | database, GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level and stepping under `build/handoff/first` and `build/handoff/second`, with the ECO change lists |
-| `make signoff` | both steppings of both levels from a clean checkout to GDS, `signoff` on all four, the hand-off views and the project's own scripts |
+| `make signoff` | both steppings of both levels from a clean checkout to GDS, `signoff` on all four, the hand-off views and the project's own scripts; `SIGNOFF_CORES` (5) is each sign-off run's cores, `SIGNOFF_LAST_CORES` (9) the top ECO's, which runs last |
 | `make release-second` | the second stepping's sign-off at both levels under the release bars, once its figures are recorded |
 | `make eco-checks eco-checks-fault` | the second stepping's own checks: cells added and moved, flops added, hold-buffer share and data-net transitions |
 | `make engine-repair-check` | the flow's own timing of the repaired top, to compare with sign-off |
@@ -287,7 +287,7 @@ ASAP7 platform, Yosys, OpenROAD, Verilator and Icarus Verilog.
 | `make flat-timing flat-timing-eco` | both levels timed flat in both modes at SS and FF, first and second stepping |
 | `make flat-timing-scan-en flat-timing-scan-en-eco` | the paths from `scan_en`, timed flat by the scan test protocol |
 | `make signoff-status` | fails unless every step of `make signoff` is recorded once in `build/signoff-times.txt` with exit 0; `make signoff` ends with it |
-| `make project-checks` | every own check and its fault run on a finished build, as `make signoff` runs them |
+| `make project-checks` | every own check and its fault run on a finished build: `project-checks-first` (first stepping, delivered databases) and `project-checks-second` (second stepping), which `make signoff` runs as two steps |
 
 Each flow stage keeps a hash of its inputs beside its database and is redone
 only when that hash changes. `build/` may be a link to a cache folder, and
