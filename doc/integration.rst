@@ -409,11 +409,13 @@ path from it, where sign-off reads ``set_case_analysis 0``; a build from
 ``587e22f`` on writes them as sign-off reads them. Release 1.0's Bennett
 stream drains at one beat every two cycles (four beats, then four idle
 cycles), and the RTL of ``0d5be38`` on drains at one beat a cycle. The top
-of that RTL has no signed-off layout yet: in run release-10 its first
-stepping passed every check of sign-off but its verdict failed on open
-items left from an earlier run, and its second stepping missed setup at
-SS by 34.7 ps (run record make signoff over both steppings, sections Run
-release-9 and Run release-10). A rebuild of that commit gives the same tile and the same top
+of that RTL is signed off in its first stepping (SIGNOFF PASS under the
+release bars in run release-11, setup +17.9 ps at SS, hold +3.6 ps at
+FF) but not in its second, which misses setup at SS by 18.6 ps on the
+frame banks' write data (run record make signoff over both steppings,
+sections Run release-9 to Run release-11). No release has been declared
+on it, and its hand-off views were built in that run but the project's
+own scripts were not run on them. A rebuild of that commit gives the same tile and the same top
 through global routing (run record Top through placement, section
 Repeatability of the top's placement); the top's detailed route, route
 repair and ECO were not run twice.

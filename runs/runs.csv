@@ -69,3 +69,7 @@ release-10-tile,fep_tile,8f9e404,16,GDS and full sign-off under the release bars
 release-10-tile-eco,fep_tile,8f9e404,16,second stepping: ECO with the global route of every net to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS),+60.1 (SS),0,+1.7 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
 release-10-top,fep_engine,8f9e404,16,"GDS, route repair with the global route of every net and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL only on release-9's pending rows left in place, every item passed)",+17.9 (SS),0,+3.6 (FF),0,0,33616,4537.1,78.7,,make_signoff.rst
 release-10-top-eco,fep_engine,8f9e404,16,"second stepping: ECO with the global route of every net to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF FAIL: setup on the frame banks' write data)",-34.7 (SS),-72.5 (SS),+0.8 (FF; 10 ps hold uncertainty),0,0,,,,,make_signoff.rst
+release-11-tile,fep_tile,fcd42ac,16,GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same tile as release-8,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
+release-11-tile-eco,fep_tile,fcd42ac,16,second stepping: ECO with the incremental global route to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same database as release-9's,+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
+release-11-top,fep_engine,fcd42ac,16,"GDS, route repair with the global route of every net (its incremental route detoured) and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same database as release-10's",+17.9 (SS),0,+3.6 (FF),0,0,33616,4537.1,78.7,,make_signoff.rst
+release-11-top-eco,fep_engine,fcd42ac,16,"second stepping: ECO with the incremental global route to GDS (clean route, no detour) and sign-off under the release bars, ended by hand after its timing (make signoff in a clean clone; setup missed on the frame banks' write data)",-18.6 (SS),-18.6 (SS),+4.8 (FF; 10 ps hold uncertainty),0,0,,,,,make_signoff.rst

@@ -12,7 +12,7 @@ times, and the top `fep_engine`.
 
 <img src="doc/images/fep_engine_route.png" width="360" alt="fep_engine after routing">
 
-`fep_engine` after detailed routing and its route repair (run release-8, commit `84309b8`): the four tiles in the corners, the
+`fep_engine` after detailed routing and its route repair, the mended RTL's first stepping (run release-11, commit `fcd42ac`, drawn by `make engine-repair-image`): the four tiles in the corners, the
 spine between them with the frame banks at its ends, and the pair link and
 the output links crossing the west and east channels. The routed tile is in
 [doc/images/fep_tile_route.png](doc/images/fep_tile_route.png).
@@ -24,8 +24,9 @@ clone at that commit on 2026-12-25 and 26
 gives SIGNOFF PASS under the release bars (`signoff run --release`) for
 both steppings at `fep_tile` and at `fep_engine`, builds the hand-off views
 of both, and passes every one of the project's own scripts in the run.
-Release 1.0 has three faults, mended in the commits after it but not yet
-in a signed-off layout of the top:
+Release 1.0 has three faults, mended in the commits after it; the
+mended top's first stepping is signed off (run release-11), its second
+stepping not yet:
 
 - its Bennett stream drains at one beat every two cycles, where the
   specification asks for one beat a cycle (mended in the RTL at `0d5be38`,
@@ -59,15 +60,31 @@ off in neither stepping:
 
 After the run the stale rows were removed, and from `2b1deb0` the repair
 and the ECO keep the incremental global route unless one of its nets
-detours, as the repair's does. No release run has been made since.
+detours, as the repair's does.
+
+Run release-11, `make signoff` in a clean clone at `fcd42ac` on
+2026-12-27 (section Run release-11 of the same record), kept the
+incremental global route in both ECOs and took the global route of every
+net in the top's repair, whose incremental route detoured. It gave
+SIGNOFF PASS under the release bars for `fep_tile`, `fep_tile-eco` and,
+for the first time on the mended RTL, `fep_engine` (setup +17.9 ps at SS,
+hold +3.6 ps at FF, release-10's database). The top's second stepping
+missed setup at SS by 18.6 ps on the frame banks' write data
+(`u_dispatch/raw_write[2]` to `g_bank[0]`), where a transition split of
+the ECO puts a 67.6 ps buffer, against +11.1 ps on the ECO's estimate.
+Every step ran 10 to 26% slower than in release-10 on the same inputs,
+and the run was ended by hand after 18,795 s, during the top ECO's
+sign-off, before the project's own scripts. From `561a09e` the top ECO's
+sign-off takes more cores and the first stepping's own scripts run beside
+it, to shorten the run's last steps.
 The open rows are in [signoff/pending](signoff/pending).
 
 State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS in release-8, release-9 and release-10: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS in release-8 and release-9: setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps (release-8). SIGNOFF PASS in release-10, with the new global route of every net: setup +60.1 ps, hold +1.7 ps (FF) |
-| `fep_engine` | SIGNOFF PASS in release-8 (half-rate drain): setup +16.8 ps (SS), hold +6.5 ps (FF). Release-10 (mended RTL): every check passes, setup +17.9 ps (SS), hold +3.6 ps (FF), but SIGNOFF FAIL on release-9's pending rows left in place | SIGNOFF PASS in release-8: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps. SIGNOFF FAIL in release-10: setup -34.7 ps at SS on the frame banks' write data after the ECO's new global route of every net; hold +0.8 ps (FF) |
+| `fep_tile` | SIGNOFF PASS in release-8 to release-11: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS in release-8, release-9 and release-11 (one database): setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps (release-8). SIGNOFF PASS in release-10, with the new global route of every net: setup +60.1 ps, hold +1.7 ps (FF) |
+| `fep_engine` | SIGNOFF PASS in release-8 (half-rate drain): setup +16.8 ps (SS), hold +6.5 ps (FF). SIGNOFF PASS in release-11 (mended RTL, release-10's database): setup +17.9 ps (SS), hold +3.6 ps (FF) | SIGNOFF PASS in release-8: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps. Mended RTL: setup -18.6 ps at SS in release-11 (incremental global route) and -34.7 ps in release-10 (global route of every net), on the frame banks' write data behind a transition split of the ECO; hold +4.8 ps (FF) in release-11 |
 
 RTL freeze is at commit `1bf0e12`, and one RTL change follows it, the
 drain's fifth place at `0d5be38` (specification, section RTL freeze).
@@ -125,7 +142,7 @@ them is an estimate.
 | no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-8, `make reset-x reset-x-fault` |
 | `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.19 ns at SS, 18,744 of 18,744 enables timed; the fault runs fail as they must | setup +7.23 ns at SS, all 18,744 enables timed | release-8, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
 | scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops and the top's 21 chains, one capture each at the shift rate; the fault runs fail as they must | | release-8, `make scan-shift scan-shift-fault` |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s; release-9 (`587e22f`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations, the run ended by hand during the own scripts, after two steps had recorded exit 2; release-10 (`8f9e404`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations (stale pending rows; the second stepping's setup), the run ended by hand during the top ECO's sign-off ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8, release-9, release-10 |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s; release-9 (`587e22f`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations, the run ended by hand during the own scripts, after two steps had recorded exit 2; release-10 (`8f9e404`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations (stale pending rows; the second stepping's setup), the run ended by hand during the top ECO's sign-off; release-11 (`fcd42ac`): SIGNOFF PASS for both tile configurations and the top's first stepping, setup -18.6 ps in the top's second stepping, the run ended by hand during that sign-off, before the own scripts ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8 to release-11 |
 
 ## What is closed and what is open
 
@@ -159,6 +176,10 @@ Closed:
   ([runs/top_place.rst](runs/top_place.rst), section Repeatability of the
   top's placement).
 - The project's own scripts, each with a fault run that must fail.
+- The mended RTL's first stepping at both levels, and the tile's second
+  stepping, signed off under the release bars within one `make signoff`
+  in a clean clone at `fcd42ac` (run release-11); the project's own
+  scripts were not reached in that run.
 - The drain at one beat a cycle in the RTL (`0d5be38`), with the bench's
   drain run, which fails on release 1.0's RTL (508 cycles for a frame of
   256 beats) and passes on the mended one (256 cycles).
@@ -186,18 +207,29 @@ Open, in [signoff/pending](signoff/pending):
   its verdict and the second stepping's failed on release-9's pending rows
   left in `signoff/pending`, and the second stepping missed setup at SS by
   34.7 ps on the frame banks' write data after the ECO's global route of
-  every net. The stale rows are now removed, and from `2b1deb0` the ECO
-  keeps the incremental global route when it has no detour; that has not
-  been run through the ECO's detailed route and sign-off. The release bars
-  admit no pending row of a configuration, so the ECO top's two rows were
-  taken out before the next release run; release-10's miss stays in the
-  run record and in this list until a run passes.
+  every net. In run release-11 (`fcd42ac`), with those rows removed and
+  the ECO's incremental global route, the top's first stepping signed off
+  (SIGNOFF PASS), and the second stepping missed setup at SS by 18.6 ps
+  on the same path, behind a transition split of the ECO (weaknesses
+  below); the run was ended by hand before the project's own scripts.
+  The ECO's split needs a mend and a new run; the next release run
+  starts from `561a09e` or later.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
 `make check-data-slew` measures it at each level and corner.
 
 Weaknesses found and not fixed:
+
+- `make signoff` is long and its time varies with the machine's pace:
+  13,942 s in release-8, and in release-11 every step 10 to 26% slower
+  than in release-10 on the same inputs (the tile's first stepping
+  4,054 s against 3,484 s; the first-stepping top's sign-off reached its
+  parasitics at 2,249 s against 222 s, beside the top ECO's detailed
+  route), which puts the whole run at an estimated 6.5 hours. The route
+  repair takes the global and detailed route of every net because its
+  incremental route detours, and its step took 7,764 s in release-10
+  against 4,914 s in release-8.
 
 - A global route of every net, taken when the incremental one detours,
   moves every net's timing, not only the changed nets': in release-10,
@@ -206,6 +238,13 @@ Weaknesses found and not fixed:
   +1.7 ps (release-8: +4.3 ps), and the top's clock transition at TT at
   40.0 ps (release-8: 30.2 ps). The repair of the top takes it from
   `2b1deb0` as in release-10, since its incremental route detours.
+- The second stepping's ECO splits wire-bound data nets on their
+  transition alone, without regard to the setup slack through them: on
+  the mended RTL it splits `raw_write[1]` to `raw_write[3]`
+  and `raw_write_c[31]`, whose loads lead to the frame banks' write data,
+  and the 67.6 ps buffer on `raw_write[2]` leaves that path at -18.6 ps
+  at sign-off (release-11) against +11.1 ps on the ECO's estimate (run record make signoff over both steppings, section
+  The top's second stepping in run release-11).
 - The tile's timing models are now written with `scan_en` at 0, so they
   carry no arcs from `scan_en`. At the top, the paths from `scan_en` into
   the tiles are timed only by the flat check of the scan test protocol
@@ -309,8 +348,9 @@ recording runs of the same tile, whose figures release-8 repeated.
 Release 1.0 drains the Bennett stream at one beat every two cycles, its
 hand-off constraints and timing models were written with `scan_en` free,
 and its `make signoff` reported exit 0 whatever a step returned. The RTL,
-flow and constraints from `0d5be38` to `587e22f` mend these, and their top
-has no signed-off layout yet (section What is closed and what is open).
+flow and constraints from `0d5be38` to `587e22f` mend these; their top
+is signed off in its first stepping (run release-11) but not yet in its
+second (section What is closed and what is open).
 
 Release 1.0 was first declared at `fcae8dc` (run release-4), whose run
 failed the reset check from a clash with its own fault run, and then at
