@@ -268,7 +268,26 @@ proc size_up_driver_bound {limit wire_min} {
 # on the buffer. Nets whose driver sets the transition are left to the
 # sizing rounds and the repair, as before. The new buffer's nets are
 # estimated from placement by the repair that follows.
-proc split_wire_nets {limit factor wire_min} {
+#
+# A split puts a buffer stage on the far loads' paths, and the repair then
+# judges it on estimated wires. In run release-11 the top's ECO split
+# u_dispatch/raw_write[2] (driver 88.7 ps, worst load 110.7 ps, 23 loads)
+# and put 12 loads behind a BUFx4 of 67.6 ps at SS; the estimate gave
+# +11.1 ps and sign-off -18.6 ps on g_bank[0] wd_in[41]
+# (runs/make_signoff.rst, section The top's second stepping in run
+# release-11). So a net whose driver has less setup slack than slack_min
+# (ps) is not split: its driver takes the next drive strength of the same
+# cell, which adds no stage, or, with no larger size, the net is left as it
+# is. Returns the number of nets split.
+proc driver_setup_slack {driver} {
+  set slack [get_property $driver slack_max]
+  if {![string is double -strict $slack]} {
+    return 1e30
+  }
+  return $slack
+}
+
+proc split_wire_nets {limit factor wire_min slack_min} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set candidates {}
@@ -297,6 +316,21 @@ proc split_wire_nets {limit factor wire_min} {
   set split 0
   foreach candidate $candidates {
     lassign $candidate net driver loads driver_slew worst
+    set slack [driver_setup_slack $driver]
+    if {$slack < $slack_min} {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set next [next_drive $master]
+      if {$next eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        utl::report [format "%s: driver %.1f ps, worst load %.1f ps, setup slack %.1f ps, not split, driver %s kept" \
+          [get_full_name $net] $driver_slew $worst $slack $master]
+      } else {
+        replace_cell $cell $next
+        utl::report [format "%s: driver %.1f ps, worst load %.1f ps, setup slack %.1f ps, not split, %s sized from %s to %s" \
+          [get_full_name $net] $driver_slew $worst $slack [get_full_name $cell] $master $next]
+      }
+      continue
+    }
     set driver_term [sta::sta_to_db_pin $driver]
     lassign [$driver_term getAvgXY] ok dx dy
     if {!$ok} {
@@ -380,7 +414,7 @@ if {[env_var_exists_and_non_empty FEP_ECO_DATA_SLEW]} {
     set sized [size_up_driver_bound $driver_limit $::env(FEP_ECO_WIRE_MIN)]
     utl::report [format "extracted transition: %d drivers of driver-bound nets over %.0f ps sized" $sized $driver_limit]
   }
-  split_wire_nets $slew_limit $::env(FEP_ECO_WIRE_FACTOR) $::env(FEP_ECO_WIRE_MIN)
+  split_wire_nets $slew_limit $::env(FEP_ECO_WIRE_FACTOR) $::env(FEP_ECO_WIRE_MIN) $::env(FEP_ECO_SPLIT_SLACK)
 }
 repair_design -slew_margin $::env(FEP_ECO_SLEW_MARGIN) -cap_margin $::env(FEP_ECO_SLEW_MARGIN) -verbose
 

@@ -109,3 +109,8 @@ export FEP_ECO_SLEW_MARGIN  = 10
 # (flow/common/eco.tcl, split_wire_nets).
 export FEP_ECO_WIRE_FACTOR  = 2
 export FEP_ECO_WIRE_MIN     = 15
+# A net is split only where its driver has 80 ps of setup slack or more:
+# the buffer of such a split took 67.6 ps at SS on the top in run
+# release-11, and the setup margin adds 10 ps (flow/common/eco.tcl,
+# split_wire_nets).
+export FEP_ECO_SPLIT_SLACK  = 80
