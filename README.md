@@ -238,13 +238,18 @@ Weaknesses found and not fixed:
   +1.7 ps (release-8: +4.3 ps), and the top's clock transition at TT at
   40.0 ps (release-8: 30.2 ps). The repair of the top takes it from
   `2b1deb0` as in release-10, since its incremental route detours.
-- The second stepping's ECO splits wire-bound data nets on their
-  transition alone, without regard to the setup slack through them: on
-  the mended RTL it splits `raw_write[1]` to `raw_write[3]`
-  and `raw_write_c[31]`, whose loads lead to the frame banks' write data,
-  and the 67.6 ps buffer on `raw_write[2]` leaves that path at -18.6 ps
-  at sign-off (release-11) against +11.1 ps on the ECO's estimate (run record make signoff over both steppings, section
-  The top's second stepping in run release-11).
+- Up to `fcd42ac` the second stepping's ECO split wire-bound data nets
+  on their transition alone: on the mended RTL the 67.6 ps buffer that it
+  put on `raw_write[2]` left the frame banks' write data at -18.6 ps at
+  sign-off (release-11) against +11.1 ps on the ECO's estimate. From
+  `4878659` a net whose driver has under 80 ps of setup slack is not
+  split and its driver is sized instead (19 of the top's 132 wire-bound
+  nets); the top's ECO stage alone then read +10.3 ps of setup on the
+  flow's own timing after its route (run eco-split-cut; run record make
+  signoff over both steppings, section The ECO's split kept off
+  short-slack nets). A sized driver's net is routed again, and its wire
+  may grow as the split's reason describes; the data-net bar of 130 ps is
+  measured by `make check-data-slew`.
 - The tile's timing models are now written with `scan_en` at 0, so they
   carry no arcs from `scan_en`. At the top, the paths from `scan_en` into
   the tiles are timed only by the flat check of the scan test protocol
