@@ -127,9 +127,12 @@ these, and sign-off of the earlier layout of run top-route-ports measured
 run release-1 (a new route of the same tree) 521.4, 386.0 and 309.4 ps, and
 sign-off of run release-2, whose tree stage also buffers the clock pins
 over 55 um from their driver, 522.8, 387.3 and 310.7 ps, and sign-off of
-the release's top (run release-8) 525.5, 389.0 and 312.0 ps for ``clk``
+release 1.0's top (run release-8) 525.5, 389.0 and 312.0 ps for ``clk``
 and 139.5, 100.5 and 78.8 ps for ``reg_clk`` (526.4, 389.7 and 312.5 ps
-for ``clk`` in the second stepping). The top's Liberty views carry its
+for ``clk`` in the second stepping), and sign-off of release 1.1's top
+(run release-12) 522.0, 385.4 and 307.9 ps for ``clk`` and 139.4, 100.4
+and 78.7 ps for ``reg_clk`` (522.1, 385.5 and 308.1 ps for ``clk`` in the
+second stepping). The top's Liberty views carry its
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
 and ``reg_clk``.
 
@@ -397,40 +400,28 @@ take all of them from the folder of one stepping.
 Status and estimates
 --------------------
 
-Release 1.0 is commit ``84309b8``. Run release-8 (run record make signoff
-over both steppings, section Run release-8), one ``make signoff`` from a
+Release 1.1 is commit ``4878659``. Run release-12 (run record make signoff
+over both steppings, section Run release-12), one ``make signoff`` from a
 clean checkout at that commit, signs off both steppings at the tile and the
-top under the release bars, builds the hand-off views of both, and passes
+top under the release bars, builds the hand-off views of both, passes
 every one of the project's own scripts, flat timing across both levels
-included. The views described here are those that run's ``make handoff``
-built, with two exceptions. Release 1.0's ``func`` constraints and timing
-models of both levels were written with ``scan_en`` free and a setup false
-path from it, where sign-off reads ``set_case_analysis 0``; a build from
-``587e22f`` on writes them as sign-off reads them. Release 1.0's Bennett
-stream drains at one beat every two cycles (four beats, then four idle
-cycles), and the RTL of ``0d5be38`` on drains at one beat a cycle. The top
-of that RTL is signed off in its first stepping (SIGNOFF PASS under the
-release bars in run release-11, setup +17.9 ps at SS, hold +3.6 ps at
-FF) but not in its second, which misses setup at SS by 18.6 ps on the
-frame banks' write data (run record make signoff over both steppings,
-sections Run release-9 to Run release-11). No release has been declared
-on it, and its hand-off views were built in that run but the project's
-own scripts were not run on them. A rebuild of that commit gives the same tile and the same top
-through global routing (run record Top through placement, section
-Repeatability of the top's placement); the top's detailed route, route
-repair and ECO were not run twice.
+included, and ends with exit 0. The views described here are those that
+run's ``make handoff`` built: the ``func`` constraints and timing models of
+both levels are written from the constraints that sign-off reads, with
+``scan_en`` held at 0, and the Bennett stream drains at one beat a cycle.
+Release 1.0 (``84309b8``, run release-8) drains at one beat every two
+cycles and its ``func`` constraints and models were written with
+``scan_en`` free; release 1.1 replaces it. A rebuild of ``4878659`` gives
+the same databases: run release-12 repeated release-11's tile, tile ECO
+and repaired top, and the top ECO of a run of that stage alone (run
+eco-split-cut).
 
 The margins of that run are thin in three places: flat hold at FF is
-+1.3 ps (first stepping) and +0.8 ps (second), the second stepping's top
-keeps 4.6 ps under the 130 ps data-net bar (125.4 ps at SS, measured by
-the project's own check), and its setup at SS is +10.8 ps. Release 1.0
-was first declared at ``fcae8dc`` (run release-4), whose run failed only
-the reset check, from a clash with its own fault run, and then at
-``a05484d`` (run release-7), which passed everywhere but whose top, like
-every earlier one, a rebuild did not repeat; a run of release-4's flow,
-release-5, missed the top's setup by 3.4 ps on the pair link and the
-data-net bar on one net. The README's status table gives the state of each level
-and stepping and the run behind it.
++2.7 ps (first stepping) and +2.1 ps (second), the second stepping's top
+keeps 7.8 ps under the 130 ps data-net bar (122.2 ps at SS, measured by
+the project's own check), and its setup at SS is +10.3 ps. The README's
+status table gives the state of each level and stepping and the run
+behind it.
 
 These figures are estimates or not yet final:
 

@@ -74,3 +74,7 @@ release-11-tile-eco,fep_tile,fcd42ac,16,second stepping: ECO with the incrementa
 release-11-top,fep_engine,fcd42ac,16,"GDS, route repair with the global route of every net (its incremental route detoured) and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same database as release-10's",+17.9 (SS),0,+3.6 (FF),0,0,33616,4537.1,78.7,,make_signoff.rst
 release-11-top-eco,fep_engine,fcd42ac,16,"second stepping: ECO with the incremental global route to GDS (clean route, no detour) and sign-off under the release bars, ended by hand after its timing (make signoff in a clean clone; setup missed on the frame banks' write data)",-18.6 (SS),-18.6 (SS),+4.8 (FF; 10 ps hold uncertainty),0,0,,,,,make_signoff.rst
 eco-split-cut,fep_engine,4878659,16,"second stepping: the ECO stage alone from release-11's repaired top and tile ECO views, with the split kept off nets under 80 ps of setup slack; flow's own timing after the route, no sign-off",+10.3 (SS; flow),0,no violation (flow),0,0,,,,,make_signoff.rst
+release-12-tile,fep_tile,4878659,16,GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same tile as release-8,+60.8 (SS),0,+5.5 (FF),0,0,31054,4237.5,53.7,,make_signoff.rst
+release-12-tile-eco,fep_tile,4878659,16,second stepping: ECO with the incremental global route to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same database as release-9's and release-11's,+59.7 (SS),0,+4.3 (FF; 10 ps hold uncertainty),0,0,31194,4252.8,53.9,,make_signoff.rst
+release-12-top,fep_engine,4878659,16,"GDS, route repair with the global route of every net (its incremental route detoured) and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS); the same database as release-10's and release-11's",+17.9 (SS),0,+3.6 (FF),0,0,33616,4537.1,78.7,,make_signoff.rst
+release-12-top-eco,fep_engine,4878659,16,"second stepping: ECO with the split kept off nets under 80 ps of setup slack and the incremental global route, to GDS and full sign-off under the release bars (make signoff in a clean clone; SIGNOFF PASS; make signoff exit 0)",+10.3 (SS),0,+4.9 (FF; 10 ps hold uncertainty),0,0,33928,4577.4,78.7,,make_signoff.rst

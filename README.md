@@ -12,79 +12,44 @@ times, and the top `fep_engine`.
 
 <img src="doc/images/fep_engine_route.png" width="360" alt="fep_engine after routing">
 
-`fep_engine` after detailed routing and its route repair, the mended RTL's first stepping (run release-11, commit `fcd42ac`, drawn by `make engine-repair-image`): the four tiles in the corners, the
+`fep_engine` after detailed routing and its route repair, the first stepping of release 1.1 (run release-11's database, which run release-12 repeats; drawn by `make engine-repair-image`): the four tiles in the corners, the
 spine between them with the frame banks at its ends, and the pair link and
 the output links crossing the west and east channels. The routed tile is in
 [doc/images/fep_tile_route.png](doc/images/fep_tile_route.png).
 
-**Release 1.0 is commit `84309b8`** (section Release 1.0), the last
-layout that is signed off. Run release-8, one `make signoff` in a clean
-clone at that commit on 2026-12-25 and 26
-([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-8),
+**Release 1.1 is commit `4878659`** (section Release 1.1), the last
+layout that is signed off. Run release-12, one `make signoff` in a clean
+clone at that commit on 2026-12-27
+([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-12),
 gives SIGNOFF PASS under the release bars (`signoff run --release`) for
-both steppings at `fep_tile` and at `fep_engine`, builds the hand-off views
-of both, and passes every one of the project's own scripts in the run.
-Release 1.0 has three faults, mended in the commits after it; the
-mended top's first stepping is signed off (run release-11), its second
-stepping not yet:
+both steppings at `fep_tile` and at `fep_engine`, builds the hand-off
+views of both, passes every one of the project's own scripts in the run,
+and ends with exit 0 after 19,027 s. Release 1.1 mends three faults of
+release 1.0 (`84309b8`, section Release 1.0):
 
-- its Bennett stream drains at one beat every two cycles, where the
-  specification asks for one beat a cycle (mended in the RTL at `0d5be38`,
-  and caught by the bench's drain run);
+- release 1.0's Bennett stream drains at one beat every two cycles, where
+  the specification asks for one beat a cycle (mended in the RTL at
+  `0d5be38`, and caught by the bench's drain run);
 - its hand-off constraints and timing models of both levels were written
-  with `scan_en` free, not with the constraints that sign-off read
+  with `scan_en` free, not with the constraints that sign-off reads
   (mended in the flow at `587e22f`);
 - its `make signoff` ended with exit 0 whatever a step returned (mended at
   `ed1511e`: the target now fails when a step failed or is missing).
 
-Run release-9, `make signoff` in a clean clone at `587e22f` on 2026-12-26
-([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-9),
-signed off both steppings of `fep_tile` again, but the route repair's new
-route took 34 nets of the pair link's west mouth round a west tile, about
-450 µm each, and the top failed sign-off on transition and setup.
-
-Run release-10, `make signoff` in a clean clone at `8f9e404` on 2026-12-26
-and 27 (section Run release-10 of the same record), took a global route
-of every net in the route repair and the ECO, which has no detour. Every
-check passed on the tile in both steppings and on the top's first
-stepping (setup +17.9 ps at SS, hold +3.6 ps at FF), but the top signed
-off in neither stepping:
-
-- `signoff/pending` still held release-9's rows for the top's transition,
-  slack and record, under which nothing failed any more, and the release
-  bars admit no such row (both top runs);
-- the top's second stepping missed setup at SS by 34.7 ps on the frame
-  banks' write data (`u_dispatch/raw_write[2]` to `g_bank[0]`), where the
-  ECO had estimated +11.2 ps: its new global route of every net moved
-  every net's timing.
-
-After the run the stale rows were removed, and from `2b1deb0` the repair
-and the ECO keep the incremental global route unless one of its nets
-detours, as the repair's does.
-
-Run release-11, `make signoff` in a clean clone at `fcd42ac` on
-2026-12-27 (section Run release-11 of the same record), kept the
-incremental global route in both ECOs and took the global route of every
-net in the top's repair, whose incremental route detoured. It gave
-SIGNOFF PASS under the release bars for `fep_tile`, `fep_tile-eco` and,
-for the first time on the mended RTL, `fep_engine` (setup +17.9 ps at SS,
-hold +3.6 ps at FF, release-10's database). The top's second stepping
-missed setup at SS by 18.6 ps on the frame banks' write data
-(`u_dispatch/raw_write[2]` to `g_bank[0]`), where a transition split of
-the ECO puts a 67.6 ps buffer, against +11.1 ps on the ECO's estimate.
-Every step ran 10 to 26% slower than in release-10 on the same inputs,
-and the run was ended by hand after 18,795 s, during the top ECO's
-sign-off, before the project's own scripts. From `561a09e` the top ECO's
-sign-off takes more cores and the first stepping's own scripts run beside
-it, to shorten the run's last steps.
-The open rows are in [signoff/pending](signoff/pending).
+Runs release-9 to release-11, on the way to release 1.1, failed the top
+on detours of the route repair's new route, on pending rows under which
+nothing failed any more, and on the second stepping's setup behind a
+transition split of the ECO; from `4878659` the ECO splits no net whose
+driver has under 80 ps of setup slack (run record make signoff over both
+steppings, sections Run release-9 to Run release-12).
+[signoff/pending](signoff/pending) is empty.
 
 State by level and stepping:
 
 | level | first stepping | second stepping (hold and transition ECO) |
 |---|---|---|
-| `fep_tile` | SIGNOFF PASS in release-8 to release-11: setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS in release-8, release-9 and release-11 (one database): setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps (release-8). SIGNOFF PASS in release-10, with the new global route of every net: setup +60.1 ps, hold +1.7 ps (FF) |
-| `fep_engine` | SIGNOFF PASS in release-8 (half-rate drain): setup +16.8 ps (SS), hold +6.5 ps (FF). SIGNOFF PASS in release-11 (mended RTL, release-10's database): setup +17.9 ps (SS), hold +3.6 ps (FF) | SIGNOFF PASS in release-8: setup +10.8 ps (SS), hold +5.0 ps (FF) with 10 ps hold uncertainty; worst data net 125.4 ps. Mended RTL: setup -18.6 ps at SS in release-11 (incremental global route) and -34.7 ps in release-10 (global route of every net), on the frame banks' write data behind a transition split of the ECO; hold +4.8 ps (FF) in release-11 |
+| `fep_tile` | SIGNOFF PASS in release-8 to release-12 (one database): setup +60.8 ps (SS), hold +5.5 ps (FF) | SIGNOFF PASS in release-8, release-9, release-11 and release-12 (one database): setup +59.7 ps (SS), hold +4.3 ps (FF) with 10 ps hold uncertainty; worst data net 121.3 ps |
+| `fep_engine` | SIGNOFF PASS in release-11 and release-12 (mended RTL, one database): setup +17.9 ps (SS), hold +3.6 ps (FF) | SIGNOFF PASS in release-12: setup +10.3 ps (SS), hold +4.9 ps (FF) with 10 ps hold uncertainty; worst data net 122.2 ps |
 
 RTL freeze is at commit `1bf0e12`, and one RTL change follows it, the
 drain's fifth place at `0d5be38` (specification, section RTL freeze).
@@ -95,54 +60,54 @@ release-5 (`2698ef7`) missed the top's setup by 3.4 ps on the pair link
 and its second stepping's data-net bar on one net; release-6 (`4203547`)
 stopped on a race between two of its own steps; release-7 (`a05484d`, the
 second declaration of release 1.0) passed everywhere, but a rebuild of its
-commit gives another top, since the top's placement did not repeat.
+commit gives another top, since the top's placement did not repeat;
+release-8 (`84309b8`) is release 1.0.
 
 ## Targets and results
 
-Figures come from run release-8 (commit `84309b8`, release 1.0) unless a
+Figures come from run release-12 (commit `4878659`, release 1.1) unless a
 row names another run; [runs/runs.csv](runs/runs.csv) lists every run and
 [runs/signoff.csv](runs/signoff.csv) holds the recorded sign-off figures
 (the top's from release-8's recording runs, the tile's from earlier
 recording runs of the same tile, and the drain run's from bench-only
-recording runs at `03acdf8`). Release-8 has the RTL of `1bf0e12`, with the
-half-rate drain, and release-9 that of `0d5be38`. The SRAMs have
-typical-only Liberty with a 10% derate, so every timing figure through
-them is an estimate.
+recording runs at `03acdf8`), against which every figure of release-12
+passed the record check. The SRAMs have typical-only Liberty with a 10%
+derate, so every timing figure through them is an estimate.
 
 | target | specification | first stepping | second stepping | run |
 |---|---|---|---|---|
-| throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | release-8 and release-9 sign-off (bench); `make function` at `03acdf8` |
-| interval end | at most 320 cycles | 246 | same RTL | release-8 and release-9 sign-off (bench); `make function` at `03acdf8` |
-| credit latency outside backpressure | at most 5 cycles | 5 | same RTL | release-8 and release-9 sign-off (bench); `make function` at `03acdf8` |
-| Bennett stream drain | one beat a cycle | 256 beats in 256 cycles at `N` = 64 on the RTL of `0d5be38`; 508 cycles on release 1.0's RTL | same RTL | `make function` at `03acdf8`, bench drain run |
-| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-8 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-8 sign-off |
-| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-8 sign-off, [runs/mutants.rst](runs/mutants.rst) |
-| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +59.7 ps | release-8 |
-| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +19.2 ps (SS), +4.3 ps (FF) | release-8 |
-| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 121.3 ps at SS, 95.3 ps at FF, none over 130 | release-8, `make check-data-slew` |
-| tile clock transition, TT | at most 60 ps | 37.2 ps | 37.1 ps | release-8 |
-| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-8 |
-| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-8 |
-| tile DRC, LVS, RTL comparison | clean, every register proved | clean, proved | clean, proved | release-8 |
-| tile ECO size | at most 3% added, 2% moved, no flop | | 140 added (0.45%), 49 moved (0.16%), 0 flops | release-8, `make check-eco-size` |
-| top setup, SS | no negative slack | +16.8 ps (the sweep's scaling, `u_sweep/u_reduce/u_scale_low`; the pair link +29.6 ps) | +10.8 ps (a frame bank's address, `u_frames/g_bank[2]`) | release-8 |
-| top hold, SS and FF | no negative slack | +26.3 ps (SS), +6.5 ps (FF) | +16.8 ps (SS), +5.0 ps (FF), with 10 ps hold uncertainty | release-8 |
-| top clock transition, TT | at most 60 ps | 30.2 ps | 31.4 ps | release-8 |
-| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | worst 125.4 ps at SS, 84.2 ps at FF, none over 130 | release-8, `make check-data-slew` |
-| top IR drop | 2.0% (the top's share of 3%) | 1.29% | 1.29% | release-8, [runs/top_ir.rst](runs/top_ir.rst) |
-| top DRC, LVS, routing | clean | clean | clean | release-8 |
-| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-8 |
-| top ECO size | at most 3% added, 2% moved, no flop | | 217 added (0.65%), 161 moved (0.49%), 0 flops | release-8, `make check-eco-size` |
-| flat timing across both levels | no negative slack, both modes, SS and FF | setup +16.8 ps (SS), hold +1.3 ps (FF) | setup +10.8 ps (SS), hold +0.8 ps (FF) with 10 ps hold uncertainty | release-8, `make flat-timing flat-timing-eco` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
-| total IR drop | 3% per rail | 1.99% (VDD), 2.11% (VSS) | | release-8, `make check-ir-total` |
-| SLVT share | at most 35% of cells | 0.45% (tile), 0.87% (top) | | release-8, `make check-slvt` |
-| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 6.20% (top) | 4.35% (tile), 6.30% (top) | release-8, `make check-hold-share` |
-| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 157,341 placed (4 x 31,054 in the tiles, 33,125 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | 158,118 | release-8 |
-| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-8, `make reset-x reset-x-fault` |
-| `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | setup +7.19 ns at SS, 18,744 of 18,744 enables timed; the fault runs fail as they must | setup +7.23 ns at SS, all 18,744 enables timed | release-8, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
-| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains of 925 and 926 flops and the top's 21 chains, one capture each at the shift rate; the fault runs fail as they must | | release-8, `make scan-shift scan-shift-fault` |
-| `make signoff` from a clean checkout | every level of both steppings, with times | release-8 (`84309b8`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, 13,942 s; release-9 (`587e22f`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations, the run ended by hand during the own scripts, after two steps had recorded exit 2; release-10 (`8f9e404`): SIGNOFF PASS for both tile configurations, SIGNOFF FAIL for both top configurations (stale pending rows; the second stepping's setup), the run ended by hand during the top ECO's sign-off; release-11 (`fcd42ac`): SIGNOFF PASS for both tile configurations and the top's first stepping, setup -18.6 ps in the top's second stepping, the run ended by hand during that sign-off, before the own scripts ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8 to release-11 |
+| throughput | at least 999 pairs per 1,000 cycles | 1000 | same RTL | release-12 sign-off (bench) |
+| interval end | at most 320 cycles | 246 | same RTL | release-12 sign-off (bench) |
+| credit latency outside backpressure | at most 5 cycles | 5 | same RTL | release-12 sign-off (bench) |
+| Bennett stream drain | one beat a cycle | 256 beats in 256 cycles at `N` = 64; 508 cycles on release 1.0's RTL | same RTL | release-12 sign-off (bench drain run); `make function` at `03acdf8` |
+| bench, gate-level runs | every run passes | pass on RTL, synthesized and final netlists of both levels | pass on the final netlists of both levels | release-12 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% (tile), 99.8% and 99.7% (top) | same RTL and bench | release-12 sign-off |
+| mutants | 26 of 30 and 14 of 20 in control | 26 of 30 and 20 of 20 (tile), 29 of 30 and 19 of 20 (top) | same | release-12 sign-off, [runs/mutants.rst](runs/mutants.rst) |
+| tile setup, SS, 1.176 ns | no negative slack | +60.8 ps | +59.7 ps | release-12 |
+| tile hold, SS and FF | no negative slack; 5 ps hold uncertainty (first), 10 ps (second) | +24.2 ps (SS), +5.5 ps (FF) | +19.2 ps (SS), +4.3 ps (FF) | release-12 |
+| tile data transition | 180 ps (first), 130 ps on data nets (second) | worst 141.0 ps at SS | worst 121.3 ps at SS, 95.3 ps at FF, none over 130 | release-12, `make check-data-slew` |
+| tile clock transition, TT | at most 60 ps | 37.2 ps | 37.1 ps | release-12 |
+| tile outline | at most 13,550 µm², square, 54% | 116.37 µm square (13,542 µm²), 53.7% | unchanged, 53.9% | release-12 |
+| tile IR drop | 1.0% (the tile's share of 3%) | 0.92% | 0.92% | release-12 |
+| tile DRC, LVS, RTL comparison | clean, every register proved | clean, proved | clean, proved | release-12 |
+| tile ECO size | at most 3% added, 2% moved, no flop | | 140 added (0.45%), 49 moved (0.16%), 0 flops | release-12, `make check-eco-size` |
+| top setup, SS | no negative slack | +17.9 ps (the pair link, `pair_data[28]`) | +10.3 ps (the frame banks' write data, `u_dispatch/raw_write[2]` to `g_bank[0]`) | release-12 |
+| top hold, SS and FF | no negative slack | +16.5 ps (SS), +3.6 ps (FF) | +14.3 ps (SS), +4.9 ps (FF), with 10 ps hold uncertainty | release-12 |
+| top clock transition, TT | at most 60 ps | 40.0 ps | 38.7 ps | release-12 |
+| top data transition | 180 ps (first), 130 ps on data nets (second) | none over 180 | worst 122.2 ps at SS, 106.2 ps at FF, none over 130 | release-12, `make check-data-slew` |
+| top IR drop | 2.0% (the top's share of 3%) | 1.30% | 1.30% | release-12, [runs/top_ir.rst](runs/top_ir.rst) |
+| top DRC, LVS, routing | clean | clean | clean | release-12 |
+| top outline | at most 78,550 µm², 4:3, channel at most 10 µm | 323.616 x 242.712 µm (78,545.5 µm²), channel 9.972 µm | unchanged | release-12 |
+| top ECO size | at most 3% added, 2% moved, no flop | | 312 added (0.93%), 185 moved (0.55%), 0 flops | release-12, `make check-eco-size` |
+| flat timing across both levels | no negative slack, both modes, SS and FF | setup +15.7 ps (SS), hold +2.7 ps (FF) | setup +10.3 ps (SS), hold +2.1 ps (FF) with 10 ps hold uncertainty | release-12, `make flat-timing flat-timing-eco` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
+| total IR drop | 3% per rail | 1.99% (VDD), 2.12% (VSS) | | release-12, `make check-ir-total` |
+| SLVT share | at most 35% of cells | 0.45% (tile), 0.82% (top) | | release-12, `make check-slvt` |
+| hold buffers | under 8% of cell area (second stepping) | 4.21% (tile), 6.56% (top) | 4.35% (tile), 6.78% (top) | release-12, `make check-hold-share` |
+| cells in all | about 123,000 placed, with `SIG_W` 16 to 20 | 157,832 placed (4 x 31,054 in the tiles, 33,616 in the top); the excess is mostly hold and repair buffers and the top's scaling lanes ([doc/plan.rst](doc/plan.rst), section Size) | 158,704 | release-12 |
+| no control output unknown after reset | four-state simulation | pass; fails without reset, as it must | same RTL | release-12, `make reset-x reset-x-fault` |
+| `scan_en` within the shift period | every scan enable reached within one 10 ns shift period, by the scan test protocol | pass at SS and FF, 18,811 of 18,811 enables timed; the fault runs fail as they must | pass at SS and FF, all 18,811 enables timed | release-12, `make flat-timing-scan-en` ([runs/flat_timing.rst](runs/flat_timing.rst), section Scan enable) |
+| scan shift and capture through every chain | every chain shifts, capture at the shift rate | pass: 4 tile chains and the top's 21 chains, one capture each at the shift rate; the fault runs fail as they must | | release-12, `make scan-shift scan-shift-fault` |
+| `make signoff` from a clean checkout | every level of both steppings, with times | release-12 (`4878659`): SIGNOFF PASS for all four configurations under the release bars, hand-off views built, every own script passing, exit 0, 19,027 s; release-8 (`84309b8`, release 1.0's RTL) the same in 13,942 s; release-9 to release-11 failed the top ([runs/make_signoff.rst](runs/make_signoff.rst)) | | release-8 to release-12 |
 
 ## What is closed and what is open
 
@@ -176,10 +141,14 @@ Closed:
   ([runs/top_place.rst](runs/top_place.rst), section Repeatability of the
   top's placement).
 - The project's own scripts, each with a fault run that must fail.
-- The mended RTL's first stepping at both levels, and the tile's second
-  stepping, signed off under the release bars within one `make signoff`
-  in a clean clone at `fcd42ac` (run release-11); the project's own
-  scripts were not reached in that run.
+- Both steppings at both levels of the mended RTL, from one `make
+  signoff` in a clean checkout at one commit (release-12, `4878659`,
+  release 1.1): SIGNOFF PASS under the release bars at `fep_tile` and
+  `fep_engine` in each stepping, hand-off views of both, every own script
+  passing in the run, and the target's exit 0.
+- The second stepping's ECO splits no wire-bound net whose driver has
+  under 80 ps of setup slack, and sizes its driver instead (`4878659`;
+  run eco-split-cut and run release-12).
 - The drain at one beat a cycle in the RTL (`0d5be38`), with the bench's
   drain run, which fails on release 1.0's RTL (508 cycles for a frame of
   256 beats) and passes on the mended one (256 cycles).
@@ -200,20 +169,7 @@ Closed:
   with a fault run (run record make signoff over both steppings, section
   Detours of the route repair).
 
-Open, in [signoff/pending](signoff/pending):
-
-- A signed-off top of the mended RTL from one `make signoff`. In run
-  release-10 (`8f9e404`) the top's first stepping passed every check, but
-  its verdict and the second stepping's failed on release-9's pending rows
-  left in `signoff/pending`, and the second stepping missed setup at SS by
-  34.7 ps on the frame banks' write data after the ECO's global route of
-  every net. In run release-11 (`fcd42ac`), with those rows removed and
-  the ECO's incremental global route, the top's first stepping signed off
-  (SIGNOFF PASS), and the second stepping missed setup at SS by 18.6 ps
-  on the same path, behind a transition split of the ECO (weaknesses
-  below); the run was ended by hand before the project's own scripts.
-  The ECO's split needs a mend and a new run; the next release run
-  starts from `561a09e` or later.
+Open: nothing; [signoff/pending](signoff/pending) is empty.
 
 The second stepping's 130 ps data-net bar is a target that `signoff` can't
 express without binding the frozen clock tree, so the project's own
@@ -222,14 +178,11 @@ express without binding the frozen clock tree, so the project's own
 Weaknesses found and not fixed:
 
 - `make signoff` is long and its time varies with the machine's pace:
-  13,942 s in release-8, and in release-11 every step 10 to 26% slower
-  than in release-10 on the same inputs (the tile's first stepping
-  4,054 s against 3,484 s; the first-stepping top's sign-off reached its
-  parasitics at 2,249 s against 222 s, beside the top ECO's detailed
-  route), which puts the whole run at an estimated 6.5 hours. The route
-  repair takes the global and detailed route of every net because its
-  incremental route detours, and its step took 7,764 s in release-10
-  against 4,914 s in release-8.
+  13,942 s in release-8 and 19,027 s in release-12, whose tile steps took
+  1.4 to 1.8 times release-8's on the same inputs. The route repair takes
+  the global and detailed route of every net because its incremental
+  route detours (8,611 s for the top's step in release-12, against
+  4,914 s in release-8).
 
 - A global route of every net, taken when the incremental one detours,
   moves every net's timing, not only the changed nets': in release-10,
@@ -257,18 +210,19 @@ Weaknesses found and not fixed:
 - The drain's rate is timed only with the engine otherwise idle (the
   bench's drain run), not while pairs are dispatched.
 
-- Thin margins in release-8: flat hold at FF is +1.3 ps (first stepping)
-  and +0.8 ps (second), against +6.5 ps and +5.0 ps in the top's own runs,
+- Thin margins in release-12: flat hold at FF is +2.7 ps (first stepping)
+  and +2.1 ps (second), against +3.6 ps and +4.9 ps in the top's own runs,
   in line with hold inside a tile reading 4 to 6 ps worse flat than alone;
-  the second stepping's top meets setup at SS by +10.8 ps, and its data
-  nets reach 125.4 ps against 130 ps. A rebuild of `84309b8` gives the same
-  top through global routing, but a change to the top's flow or inputs
-  gives a new one (and other thread counts may), which can land on the other side of these
-  bars (release-5 missed the top's setup by 3.4 ps; release-6's
-  second-stepping top, built by hand, met it by +3.9 ps).
-- The second stepping's ECO costs the top's worst setup 6 ps in release-8
-  (+16.8 ps to +10.8 ps) and 15 ps in release-7 (+26.5 ps to +11.6 ps, on
-  the frame banks' write data). The new route after the ECO moved that
+  the second stepping's top meets setup at SS by +10.3 ps, and its data
+  nets reach 122.2 ps against 130 ps. A rebuild of `4878659` gives the
+  same databases (release-12 repeated release-11's tile, tile ECO and
+  repaired top, and run eco-split-cut's top ECO), but a change to the
+  top's flow or inputs gives a new one (and other thread counts may),
+  which can land on the other side of these bars.
+- The second stepping's ECO costs the top's worst setup 7.6 ps in
+  release-12 (+17.9 ps to +10.3 ps, on the frame banks' write data), 6 ps
+  in release-8 (+16.8 ps to +10.8 ps) and 15 ps in release-7 (+26.5 ps to
+  +11.6 ps). The new route after the ECO moved that
   path by +0.5 ps in release-7 and by -18 ps in release-6's ECO by hand;
   the ECO's 10 ps setup margin does not cover the second.
 - The route repair's 15 ps hold target was not reached in release-7 or
@@ -337,6 +291,21 @@ Each flow stage keeps a hash of its inputs beside its database and is redone
 only when that hash changes. `build/` may be a link to a cache folder, and
 every result is rebuilt from committed files.
 
+## Release 1.1
+
+Release 1.1 is commit `4878659`. Run release-12, `make signoff` from a
+clean checkout at that commit on 2026-12-27 (19,027 s, exit 0), gave
+SIGNOFF PASS under the release bars (`signoff run --release`) for
+`fep_tile`, `fep_engine`, `fep_tile-eco` and `fep_engine-eco`, built the
+hand-off views of both steppings with `make handoff`, and passed every
+one of the project's own scripts with their fault runs
+([runs/make_signoff.rst](runs/make_signoff.rst), section Run release-12).
+Against release 1.0 it drains the Bennett stream at one beat a cycle,
+writes the hand-off constraints and timing models of both levels from the
+constraints that sign-off reads, and fails `make signoff` when a step
+fails. The tile's layout in both steppings is release 1.0's; the top is a
+new layout of the mended RTL.
+
 ## Release 1.0
 
 Release 1.0 is commit `84309b8`. Run release-8, `make signoff` from a
@@ -352,10 +321,8 @@ recording runs of the same tile, whose figures release-8 repeated.
 
 Release 1.0 drains the Bennett stream at one beat every two cycles, its
 hand-off constraints and timing models were written with `scan_en` free,
-and its `make signoff` reported exit 0 whatever a step returned. The RTL,
-flow and constraints from `0d5be38` to `587e22f` mend these; their top
-is signed off in its first stepping (run release-11) but not yet in its
-second (section What is closed and what is open).
+and its `make signoff` reported exit 0 whatever a step returned.  Release 1.1
+mends these (section Release 1.1).
 
 Release 1.0 was first declared at `fcae8dc` (run release-4), whose run
 failed the reset check from a clash with its own fault run, and then at
