@@ -321,7 +321,7 @@ recording runs of the same tile, whose figures release-8 repeated.
 
 Release 1.0 drains the Bennett stream at one beat every two cycles, its
 hand-off constraints and timing models were written with `scan_en` free,
-and its `make signoff` reported exit 0 whatever a step returned.  Release 1.1
+and its `make signoff` reported exit 0 whatever a step returned. Release 1.1
 mends these (section Release 1.1).
 
 Release 1.0 was first declared at `fcae8dc` (run release-4), whose run
